@@ -1,8 +1,7 @@
 module msg_pack
   import fcp_pkg::*;
 #(
-  parameter int PACK_HEADS = 6,
-  parameter int SEQ_DUMMY = 0
+  parameter int PACK_HEADS = 6
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -28,34 +27,26 @@ module msg_pack
   input  logic [1:0]           tx_slot_take
 );
 
-  // The window holds PACK_HEADS wide heads, as entries of two wide or four
-  // narrow heads each.
-  localparam int ENTRIES = (PACK_HEADS + 1) / 2;
+  // The window holds PACK_HEADS entries, each of up to two wide or four
+  // narrow heads of one channel.
+  localparam int ENTRIES = PACK_HEADS;
   localparam int ROWS = 4;
   localparam int OUT_SLOTS = 4;
 
-  logic [4:0][3:0] take;
+  logic [ENTRIES-1:0] used;
+  logic [ENTRIES-1:0] freed;
+  logic [ENTRIES-1:0][2:0] used_heads;
+  logic [4:0][1:0] freed_count;
+  logic data_freed;
+  logic [4:0][3:0] sent;
   logic [ENTRIES-1:0] win_valid;
-  logic [ENTRIES-1:0][2:0] win_channel;
-  logic [ENTRIES-1:0][1:0] win_offset;
+  logic [ENTRIES-1:0][4:0] win_channel;
   logic [ENTRIES-1:0][2:0] win_left;
-  logic [ENTRIES-1:0][3:0] win_before;
+  logic [ENTRIES-1:0][1:0] win_base;
+  logic [ENTRIES-1:0] win_first;
+  logic [ENTRIES-1:0] win_second;
+  logic [ENTRIES-1:0] win_front;
   logic [ENTRIES-1:0][127:0] win_entry;
-  logic [8:1] held_ge0;
-  logic [16:1] held_ge1;
-  logic [8:1] held_ge3;
-  logic [8:1] credit_ge0;
-  logic [16:1] credit_ge1;
-  logic [2:1] credit_ge2;
-  logic [8:1] credit_ge3;
-  logic [2:1] credit_ge4;
-  logic [1:0][2:1] line_credit_ge;
-  logic front_valid;
-  logic front_upper;
-  logic [2:0] front_left;
-  logic [2:0] arrival_channel;
-  logic [8:1] arrival_ge;
-  logic arrival_dropped;
   logic claim_valid;
   logic claim_upper;
   logic [3:0] claim_lines;
@@ -78,28 +69,20 @@ module msg_pack
     .peer_crd_valid(peer_crd_valid),
     .peer_crd(peer_crd),
     .peer_crd_reset(peer_crd_reset),
-    .take(take),
+    .used(used),
+    .freed(freed),
+    .used_heads(used_heads),
+    .freed_count(freed_count),
+    .data_freed(data_freed),
+    .sent(sent),
     .win_valid(win_valid),
     .win_channel(win_channel),
-    .win_offset(win_offset),
     .win_left(win_left),
-    .win_before(win_before),
+    .win_base(win_base),
+    .win_first(win_first),
+    .win_second(win_second),
+    .win_front(win_front),
     .win_entry(win_entry),
-    .held_ge0(held_ge0),
-    .held_ge1(held_ge1),
-    .held_ge3(held_ge3),
-    .credit_ge0(credit_ge0),
-    .credit_ge1(credit_ge1),
-    .credit_ge2(credit_ge2),
-    .credit_ge3(credit_ge3),
-    .credit_ge4(credit_ge4),
-    .line_credit_ge(line_credit_ge),
-    .front_valid(front_valid),
-    .front_upper(front_upper),
-    .front_left(front_left),
-    .arrival_channel(arrival_channel),
-    .arrival_ge(arrival_ge),
-    .arrival_dropped(arrival_dropped),
     .claim_valid(claim_valid),
     .claim_upper(claim_upper),
     .claim_lines(claim_lines),
@@ -116,7 +99,7 @@ module msg_pack
   logic rows_busy;
 
   msg_pack_rows #(
-    .ORDERS(ENTRIES),
+    .ORDERS(ENTRIES + 1),
     .ROWS(ROWS)
   ) rows (
     .clk(clk),
@@ -140,49 +123,51 @@ module msg_pack
     .busy(rows_busy)
   );
 
+  logic [1:0] lanes;
+  logic [1:0][1:0] kind_next;
   logic [1:0][1:0] sel_kind;
   logic [1:0][3:0] sel_format;
-  logic [1:0][3:0][7:0] sel_source;
+  logic [1:0][3:0][4*ENTRIES-1:0] sel_unit;
+  logic [1:0][3:0] sel_mask;
   logic [1:0][2:0] sel_quarter;
-  logic [2:0] occupancy;
   logic choose_idle;
 
   msg_pack_choose #(
-    .OUT_SLOTS(OUT_SLOTS)
+    .ENTRIES(ENTRIES)
   ) choose (
     .clk(clk),
     .rst(rst),
     .ptr_clear(ptr_clear),
     .drain(drain),
-    .held_ge0(held_ge0),
-    .held_ge1(held_ge1),
-    .held_ge3(held_ge3),
-    .credit_ge0(credit_ge0),
-    .credit_ge1(credit_ge1),
-    .credit_ge2(credit_ge2),
-    .credit_ge3(credit_ge3),
-    .credit_ge4(credit_ge4),
-    .line_credit_ge(line_credit_ge),
-    .arrival_channel(arrival_channel),
-    .arrival_ge(arrival_ge),
-    .arrival_dropped(arrival_dropped),
-    .front_valid(front_valid),
-    .front_upper(front_upper),
-    .front_left(front_left),
+    .win_valid(win_valid),
+    .win_channel(win_channel),
+    .win_left(win_left),
+    .win_base(win_base),
+    .win_first(win_first),
+    .win_second(win_second),
+    .win_front(win_front),
     .rows_ready(rows_ready),
     .rows_ready_next(rows_ready_next),
     .rows_issued_next(rows_issued_next),
-    .occupancy(occupancy),
-    .tx_slot_take(tx_slot_take),
+    .lanes(lanes),
+    .kind_next(kind_next),
     .sel_kind(sel_kind),
     .sel_format(sel_format),
-    .sel_source(sel_source),
+    .sel_unit(sel_unit),
+    .sel_mask(sel_mask),
     .sel_quarter(sel_quarter),
-    .take(take),
+    .used(used),
+    .freed(freed),
+    .used_heads(used_heads),
+    .freed_count(freed_count),
+    .data_freed(data_freed),
+    .sent(sent),
     .row_release(row_release),
     .owing(owing),
     .idle(choose_idle)
   );
+
+  logic slots_empty;
 
   msg_pack_slots #(
     .ENTRIES(ENTRIES),
@@ -192,15 +177,12 @@ module msg_pack
     .clk(clk),
     .rst(rst),
     .ptr_clear(ptr_clear),
+    .kind_next(kind_next),
     .sel_kind(sel_kind),
     .sel_format(sel_format),
-    .sel_source(sel_source),
+    .sel_unit(sel_unit),
+    .sel_mask(sel_mask),
     .sel_quarter(sel_quarter),
-    .win_valid(win_valid),
-    .win_channel(win_channel),
-    .win_offset(win_offset),
-    .win_left(win_left),
-    .win_before(win_before),
     .win_entry(win_entry),
     .row_data(row_data),
     .row_upper(row_upper),
@@ -208,7 +190,8 @@ module msg_pack
     .tx_slot_format(tx_slot_format),
     .tx_slot_data(tx_slot_data),
     .tx_slot_take(tx_slot_take),
-    .occupancy(occupancy)
+    .lanes(lanes),
+    .empty(slots_empty)
   );
 
   // Every slot already chosen is sent, so the credits spent on it are never lost.
@@ -216,7 +199,7 @@ module msg_pack
     if (rst) begin
       drained <= 1'b0;
     end else begin
-      drained <= drain & choose_idle & occupancy == 3'd0 & !window_busy & !rows_busy;
+      drained <= drain & choose_idle & slots_empty & !window_busy & !rows_busy;
     end
   end
 

@@ -1,7 +1,7 @@
 module msg_pack_window
   import fcp_pkg::*;
 #(
-  parameter int ENTRIES = 3
+  parameter int ENTRIES = 6
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -17,28 +17,20 @@ module msg_pack_window
   input  logic                      peer_crd_valid,
   input  logic [6:0][7:0]           peer_crd,
   input  logic                      peer_crd_reset,
-  input  logic [4:0][3:0]           take,
+  input  logic [ENTRIES-1:0]        used,
+  input  logic [ENTRIES-1:0]        freed,
+  input  logic [ENTRIES-1:0][2:0]   used_heads,
+  input  logic [4:0][1:0]           freed_count,
+  input  logic                      data_freed,
+  input  logic [4:0][3:0]           sent,
   output logic [ENTRIES-1:0]        win_valid,
-  output logic [ENTRIES-1:0][2:0]   win_channel,
-  output logic [ENTRIES-1:0][1:0]   win_offset,
+  output logic [ENTRIES-1:0][4:0]   win_channel,
   output logic [ENTRIES-1:0][2:0]   win_left,
-  output logic [ENTRIES-1:0][3:0]   win_before,
+  output logic [ENTRIES-1:0][1:0]   win_base,
+  output logic [ENTRIES-1:0]        win_first,
+  output logic [ENTRIES-1:0]        win_second,
+  output logic [ENTRIES-1:0]        win_front,
   output logic [ENTRIES-1:0][127:0] win_entry,
-  output logic [8:1]                held_ge0,
-  output logic [16:1]               held_ge1,
-  output logic [8:1]                held_ge3,
-  output logic [8:1]                credit_ge0,
-  output logic [16:1]               credit_ge1,
-  output logic [2:1]                credit_ge2,
-  output logic [8:1]                credit_ge3,
-  output logic [2:1]                credit_ge4,
-  output logic [1:0][2:1]           line_credit_ge,
-  output logic                      front_valid,
-  output logic                      front_upper,
-  output logic [2:0]                front_left,
-  output logic [2:0]                arrival_channel,
-  output logic [8:1]                arrival_ge,
-  output logic                      arrival_dropped,
   output logic                      claim_valid,
   output logic                      claim_upper,
   output logic [3:0]                claim_lines,
@@ -80,44 +72,43 @@ module msg_pack_window
   // it, so a tag less than 128 ahead of the sent count is read as ahead. A
   // head that fell 128 or more behind reads the same way, and it is let go
   // once the response channel has been idle for a while.
-  function automatic logic snoop_clear(input logic [1:0] marks, input logic [1:0][7:0] tags, input logic [7:0] sent, input logic idle);
-    logic [1:0] clear;
-    for (int h = 0; h < 2; h++) begin
-      clear[h] = !marks[h] | 8'(sent - tags[h]) < 8'd128 | idle;
-    end
-    return &clear;
+  function automatic logic tag_clear(input logic mark, input logic [7:0] tag, input logic [7:0] count);
+    return !mark | 8'(count - tag) < 8'd128;
   endfunction
 
-  // at least a small count of credits, without a full signed compare
-  function automatic logic covers(input logic [11:0] credit, input logic [4:0] count);
-    return !credit[11] && (credit[10:5] != 6'd0 || credit[4:0] >= count);
+  function automatic logic [11:0] saturate(input logic [11:0] value);
+    return $signed(value) > $signed({2'd0, CREDIT_MAX}) ? {2'd0, CREDIT_MAX} : value;
   endfunction
 
-  function automatic logic [9:0] credit_sum(input logic [11:0] value);
-    logic [9:0] result;
-    if (value[11]) begin
-      result = 10'd0;
-    end else if (value[10]) begin
-      result = CREDIT_MAX;
-    end else begin
-      result = value[9:0];
-    end
-    return result;
-  endfunction
+  // positions
+  logic [ENTRIES-1:0] old;
+  logic [ENTRIES-1:0][ENTRIES-1:0] rank;
+  logic [ENTRIES-1:0][ENTRIES-1:0] order;
+  logic [4:0][ENTRIES:0] count;
+  logic [ENTRIES:0] data_count;
 
-  // window state
-  logic [ENTRIES-1:0][1:0] win_age;
-  logic [4:0][4:0] held;
-  logic [4:0][9:0] credit;
-  logic [1:0][9:0] line_credit;
-  logic [4:0][11:0] free_credit;
-  logic [1:0][11:0] free_line;
+  // credits
+  logic [4:0][11:0] in_hand;
+  logic [1:0][11:0] lines_in_hand;
+  logic [4:0][11:0] spare;
+  logic [1:0][11:0] spare_lines;
+  logic [4:0][16:1] spare_ge;
+  logic [1:0][16:1] spare_lines_ge;
   logic [4:0][3:0] charge;
+  logic [4:0][3:0] sent_last;
+  logic [4:0] allow;
+  logic [4:0][1:0] offset;
   logic [1:0][5:0] claim;
+  logic [1:0][5:0] unclaimed;
   logic [7:0] sent_rsp;
   logic [5:0] rsp_quiet;
   logic rsp_idle;
-  logic [4:0] allow;
+
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      unclaimed[d] = dat_wptr[d] - claim[d];
+    end
+  end
 
   // read issue
   logic [1:0][4:0][4:0] issue_ptr;
@@ -126,17 +117,32 @@ module msg_pack_window
   logic [4:0] pend_one;
   logic [4:0] pend_two;
   logic [4:0] eligible;
-  logic [1:0][5:0] unclaimed;
   logic [1:0] budget;
   logic pick_valid;
   logic [2:0] pick;
   logic pick_bank;
   logic pick_two;
 
+  logic read1_valid;
+  logic [2:0] read1_channel;
+  logic read1_bank;
+  logic read1_two;
+  logic read2_valid;
+  logic [2:0] read2_channel;
+  logic read2_bank;
+  logic read2_two;
+
+  // Reads run ahead of the room they need. Positions filled last cycle are
+  // expected to leave this cycle, so only older ones count against the
+  // reads in flight. An entry that finds no room is dropped and read again.
   always_comb begin
-    for (int d = 0; d < 2; d++) begin
-      unclaimed[d] = dat_wptr[d] - claim[d];
+    logic [3:0] planned;
+    planned = 4'(read1_valid) + 4'(read1_valid & read1_two) + 4'(read2_valid) + 4'(read2_valid & read2_two);
+    for (int p = 0; p < ENTRIES; p++) begin
+      planned = planned + 4'(old[p]);
     end
+    budget[0] = planned + 4'd1 <= 4'(ENTRIES);
+    budget[1] = planned + 4'd2 <= 4'(ENTRIES);
   end
 
   always_comb begin
@@ -180,51 +186,6 @@ module msg_pack_window
     hdr_rd_en[1] = pick_valid & (pick_bank | pick_two);
   end
 
-  // reads in flight
-  logic read1_valid;
-  logic [2:0] read1_channel;
-  logic read1_bank;
-  logic read1_two;
-  logic read2_valid;
-  logic [2:0] read2_channel;
-  logic read2_bank;
-  logic read2_two;
-
-  // removal of the heads muxed this cycle
-  logic [ENTRIES-1:0] staying;
-  logic [ENTRIES-1:0] vacant;
-  logic [ENTRIES-1:0][2:0] left_after;
-  logic [ENTRIES-1:0][1:0] offset_after;
-  logic [ENTRIES-1:0][3:0] before_after;
-  logic [4:0][4:0] held_after;
-  logic data_leaving;
-  logic [2:0] data_after;
-
-  always_comb begin
-    data_leaving = 1'b0;
-    data_after = 3'd0;
-    for (int p = 0; p < ENTRIES; p++) begin
-      logic [3:0] reach;
-      logic [2:0] used;
-      reach = take[win_channel[p]] > win_before[p] ? take[win_channel[p]] - win_before[p] : 4'd0;
-      used = reach > {1'b0, win_left[p]} ? win_left[p] : reach[2:0];
-      left_after[p] = win_left[p] - used;
-      offset_after[p] = win_offset[p] + used[1:0];
-      before_after[p] = take[win_channel[p]] > win_before[p] ? 4'd0 : win_before[p] - take[win_channel[p]];
-      staying[p] = win_valid[p] & left_after[p] != 3'd0;
-      vacant[p] = !staying[p];
-      if (win_valid[p] & !staying[p] & data_channel(win_channel[p])) begin
-        data_leaving = 1'b1;
-      end
-      if (staying[p] & data_channel(win_channel[p])) begin
-        data_after = data_after + 3'd1;
-      end
-    end
-    for (int c = 0; c < 5; c++) begin
-      held_after[c] = held[c] - {1'b0, take[c]};
-    end
-  end
-
   // arrivals
   logic [127:0] entry_a;
   logic [127:0] entry_b;
@@ -236,23 +197,10 @@ module msg_pack_window
   logic [3:0] marks_b;
   logic [2:0] heads_a;
   logic [2:0] heads_b;
-  logic [3:0] heads_ab;
+  logic [1:0] skip;
+  logic [2:0] rest_a;
   logic need_a;
   logic need_b;
-  logic [11:0] arrive_credit;
-  logic [4:0] arrive_charge;
-  logic [11:0] arrive_line;
-  logic [5:0] arrive_unclaimed;
-  logic [ENTRIES-1:0] first_free;
-  logic [ENTRIES-1:0] second_free;
-  logic room_one;
-  logic room_two;
-  logic fits_a;
-  logic fits_ab;
-  logic accept_a;
-  logic accept_b;
-  logic drop;
-  logic [3:0] accepted;
 
   assign entry_a = hdr_rd_data[read2_bank];
   assign entry_b = hdr_rd_data[!read2_bank];
@@ -264,13 +212,51 @@ module msg_pack_window
   assign marks_b = {entry_b[96], entry_b[64], entry_b[32], entry_b[0]};
   assign heads_a = head_count(marks_a, arrive_wide);
   assign heads_b = read2_two ? head_count(marks_b, arrive_wide) : 3'd0;
-  assign heads_ab = {1'b0, heads_a} + {1'b0, heads_b};
-  assign need_a = heads_a != 3'd0;
+  assign skip = offset[arrive_channel];
+  assign rest_a = heads_a - {1'b0, skip};
+  assign need_a = rest_a != 3'd0;
   assign need_b = heads_b != 3'd0;
-  assign arrive_credit = free_credit[arrive_channel];
-  assign arrive_charge = {1'b0, charge[arrive_channel]};
-  assign arrive_line = free_line[arrive_upper];
-  assign arrive_unclaimed = unclaimed[arrive_upper];
+
+  // Credits left for the arriving channel, as a thermometer. The heads taken
+  // in last cycle are still in the charge and are stepped over here.
+  logic [8:1] reach;
+
+  always_comb begin
+    logic [4:0][8:1] head_cover;
+    logic [1:0][8:1] line_cover;
+    for (int c = 0; c < 5; c++) begin
+      head_cover[c] = '0;
+      for (int k = 0; k <= 8; k++) begin
+        if (charge[c] == 4'(k)) begin
+          head_cover[c] = spare_ge[c][k + 1 +: 8];
+        end
+      end
+    end
+    for (int d = 0; d < 2; d++) begin
+      line_cover[d] = '0;
+      for (int k = 0; k <= 8; k++) begin
+        if (charge[2 + 2 * d] == 4'(k)) begin
+          line_cover[d] = spare_lines_ge[d][k + 1 +: 8];
+        end
+      end
+    end
+    reach = '0;
+    for (int c = 0; c < 5; c++) begin
+      if (arrive_channel == 3'(c)) begin
+        reach = head_cover[c];
+      end
+    end
+    if (arrive_data) begin
+      for (int m = 1; m <= 8; m++) begin
+        reach[m] = reach[m] & line_cover[arrive_upper][m] & unclaimed[arrive_upper] >= 6'(m);
+      end
+    end
+  end
+
+  logic [ENTRIES-1:0] first_free;
+  logic [ENTRIES-1:0] second_free;
+  logic room_one;
+  logic room_two;
 
   always_comb begin
     logic found;
@@ -280,11 +266,11 @@ module msg_pack_window
     first_free = '0;
     second_free = '0;
     for (int p = 0; p < ENTRIES; p++) begin
-      if (vacant[p] & found & !found_two) begin
+      if (!win_valid[p] & found & !found_two) begin
         second_free[p] = 1'b1;
         found_two = 1'b1;
       end
-      if (vacant[p] & !found) begin
+      if (!win_valid[p] & !found) begin
         first_free[p] = 1'b1;
         found = 1'b1;
       end
@@ -293,167 +279,154 @@ module msg_pack_window
     room_two = found_two;
   end
 
-  // An entry is taken in when the credits for all its heads are in hand, or
-  // when its channel has nothing else waiting here. The second case lets a
-  // peer that grants fewer credits than an entry holds still make progress.
-  logic arrive_alone;
-  logic line_alone;
+  // An entry is taken in when the credits for all its heads are in hand.
+  // When its channel has nothing else here, the heads that the credits reach
+  // are taken in alone and the entry stays in the queue, so the credits a
+  // peer grants are spent exactly and the entry's own credits return only
+  // once it is finished.
+  logic alone;
+  logic whole_a;
+  logic part_a;
+  logic [2:0] part_heads;
+  logic snoop_a;
+  logic snoop_b;
+  logic fits_a;
+  logic accept_a;
+  logic accept_b;
+  logic take_whole;
+  logic drop;
+  logic [2:0] placed_a;
+  logic [3:0] accepted;
 
-  assign arrive_alone = held_after[arrive_channel] == 5'd0;
-  assign line_alone = held_after[arrive_upper ? 4 : 2] == 5'd0;
-
+  assign alone = count[arrive_channel][0];
   always_comb begin
-    fits_a = covers(arrive_credit, arrive_charge + {2'd0, heads_a}) | arrive_alone & covers(arrive_credit, arrive_charge + 5'd1);
-    fits_ab = covers(arrive_credit, arrive_charge + {1'b0, heads_ab});
-    if (arrive_data) begin
-      fits_a = fits_a & (covers(arrive_line, arrive_charge + {2'd0, heads_a}) | line_alone & covers(arrive_line, arrive_charge + 5'd1)) & arrive_unclaimed >= {3'd0, heads_a};
-      fits_ab = fits_ab & covers(arrive_line, arrive_charge + {1'b0, heads_ab}) & arrive_unclaimed >= {2'd0, heads_ab};
+    whole_a = !need_a;
+    for (int m = 1; m <= 4; m++) begin
+      if (rest_a == 3'(m)) begin
+        whole_a = reach[m];
+      end
     end
-    if (arrive_channel == 3'd0) begin
-      fits_a = fits_a & snoop_clear({marks_a[2], marks_a[0]}, {entry_a[127:120], entry_a[63:56]}, sent_rsp, rsp_idle);
-      fits_ab = fits_ab & snoop_clear({marks_b[2], marks_b[0]}, {entry_b[127:120], entry_b[63:56]}, sent_rsp, rsp_idle);
-    end
-    accept_a = read2_valid & !peer_crd_reset & (room_one | !need_a) & fits_a;
-    accept_b = accept_a & read2_two & fits_ab & (need_a & need_b ? room_two : room_one | !need_b);
-    drop = read2_valid & (!accept_a | read2_two & !accept_b);
-    accepted = (accept_a ? {1'b0, heads_a} : 4'd0) + (accept_b ? {1'b0, heads_b} : 4'd0);
   end
 
-  // next window
-  logic [ENTRIES-1:0] place_a;
-  logic [ENTRIES-1:0] place_b;
+  assign part_a = !whole_a & alone & reach[1];
+  assign part_heads = reach[3] ? 3'd3 : reach[2] ? 3'd2 : 3'd1;
+  assign snoop_a = arrive_channel != 3'd0 | rsp_idle
+                 | tag_clear(marks_a[0] & skip == 2'd0, entry_a[63:56], sent_rsp) & tag_clear(marks_a[2], entry_a[127:120], sent_rsp);
+  assign snoop_b = arrive_channel != 3'd0 | rsp_idle
+                 | tag_clear(marks_b[0], entry_b[63:56], sent_rsp) & tag_clear(marks_b[2], entry_b[127:120], sent_rsp);
+  assign fits_a = (whole_a | part_a) & snoop_a;
+
+  always_comb begin
+    logic [3:0] both;
+    logic covered;
+    both = {1'b0, rest_a} + {1'b0, heads_b};
+    accept_a = read2_valid & !peer_crd_reset & fits_a & (room_one | !need_a);
+    take_whole = accept_a & whole_a;
+    covered = both == 4'd0;
+    for (int m = 1; m <= 8; m++) begin
+      if (both == 4'(m)) begin
+        covered = reach[m];
+      end
+    end
+    accept_b = take_whole & read2_two & snoop_b & covered & (need_a & need_b ? room_two : room_one | !need_b);
+    drop = read2_valid & (!take_whole | read2_two & !accept_b);
+    placed_a = part_a ? part_heads : rest_a;
+    accepted = (accept_a ? {1'b0, placed_a} : 4'd0) + (accept_b ? {1'b0, heads_b} : 4'd0);
+  end
+
+  // positions filled
   logic [ENTRIES-1:0] spot_a;
   logic [ENTRIES-1:0] spot_b;
+  logic [ENTRIES-1:0] place_a;
+  logic [ENTRIES-1:0] place_b;
+  logic [4:0][ENTRIES:0] count_after;
+  logic [ENTRIES:0] data_after;
 
   // Arrivals are written into free places whether or not they are taken in,
-  // so the wide write enables do not wait for the checks. Only the valid bit
-  // depends on them.
+  // so the wide write enables do not wait for the checks.
   assign spot_a = read2_valid & need_a ? first_free : '0;
   assign spot_b = read2_valid & read2_two & need_b ? (need_a ? second_free : first_free) : '0;
   assign place_a = accept_a ? spot_a : '0;
   assign place_b = accept_b ? spot_b : '0;
 
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      count_after[c] = count[c] >> freed_count[c];
+    end
+    data_after = data_count >> data_freed;
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < ENTRIES; p++) begin
+      logic [2:0] left_next;
+      logic [2:0] step;
+      left_next = win_left[p] - used_heads[p];
+      step = win_channel[p][0] | win_channel[p][3] | win_channel[p][4] ? {used_heads[p][1:0], 1'b0} : used_heads[p];
       if (rst | ptr_clear) begin
         win_valid[p] <= 1'b0;
+        old[p] <= 1'b0;
       end else begin
-        win_valid[p] <= staying[p] | place_a[p] | place_b[p];
+        win_valid[p] <= win_valid[p] & !freed[p] | place_a[p] | place_b[p];
+        old[p] <= win_valid[p] & !freed[p];
       end
-      if (spot_a[p]) begin
-        win_channel[p] <= arrive_channel;
-        win_left[p] <= heads_a;
-        win_offset[p] <= 2'd0;
-        win_before[p] <= held_after[arrive_channel][3:0];
-        win_age[p] <= data_after[1:0];
-        win_entry[p] <= entry_a;
-      end else if (spot_b[p]) begin
-        win_channel[p] <= arrive_channel;
-        win_left[p] <= heads_b;
-        win_offset[p] <= 2'd0;
-        win_before[p] <= held_after[arrive_channel][3:0] + {1'b0, heads_a};
-        win_age[p] <= data_after[1:0] + {1'b0, need_a};
-        win_entry[p] <= entry_b;
+      if (spot_a[p] | spot_b[p]) begin
+        win_channel[p] <= 5'b00001 << arrive_channel;
+        win_entry[p] <= spot_a[p] ? entry_a : entry_b;
+        win_left[p] <= spot_a[p] ? placed_a : heads_b;
+        win_base[p] <= !spot_a[p] ? 2'd0 : arrive_wide ? {skip[0], 1'b0} : skip;
+        rank[p] <= ENTRIES'(count_after[arrive_channel] << (spot_b[p] & need_a));
+        order[p] <= arrive_data ? ENTRIES'(data_after << (spot_b[p] & need_a)) : '0;
       end else begin
-        win_left[p] <= left_after[p];
-        win_offset[p] <= offset_after[p];
-        win_before[p] <= before_after[p];
-        win_age[p] <= win_age[p] - {1'b0, data_leaving};
+        if (used[p]) begin
+          win_left[p] <= left_next;
+          win_base[p] <= win_base[p] + step[1:0];
+        end
+        for (int c = 0; c < 5; c++) begin
+          if (win_channel[p][c]) begin
+            rank[p] <= rank[p] >> freed_count[c];
+          end
+        end
+        order[p] <= order[p] >> data_freed;
       end
     end
   end
 
-  // Reads run ahead of the room they need by up to ENTRIES entries, counted
-  // against the window and the reads in flight. An entry that still finds
-  // no room is dropped and read again. Entries arriving now count as taken in
-  // whatever happens to them, which keeps drops out of this sum.
-  logic [3:0] window_next;
-  logic [4:0] planned;
-
   always_comb begin
-    window_next = 4'd0;
     for (int p = 0; p < ENTRIES; p++) begin
-      window_next = window_next + {3'd0, staying[p]};
+      win_first[p] = rank[p][0];
+      win_second[p] = ENTRIES > 1 && rank[p][1 % ENTRIES];
+      win_front[p] = order[p][0];
     end
-    planned = {1'b0, window_next} + 5'(read2_valid) + 5'(read2_valid & read2_two) + 5'(read1_valid) + 5'(read1_valid & read1_two) + 5'(pick_valid) + 5'(pick_valid & pick_two);
   end
 
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
-      budget <= 2'b00;
-    end else begin
-      budget[0] <= planned < 5'(2 * ENTRIES);
-      budget[1] <= planned + 5'd1 < 5'(2 * ENTRIES);
-    end
-  end
-
-  // Heads arriving now are offered to the chooser before they are taken in.
-  // Data heads wait for their rows anyway, so only the other channels count.
-  // Heads are packed from unit 0, so the presence bits already read as a
-  // count, and the two entries are joined without an adder.
-  logic [4:1] ge_a;
-  logic [4:1] ge_b;
-
-  always_comb begin
-    if (arrive_wide) begin
-      ge_a = {2'b00, marks_a[2], marks_a[0]};
-      ge_b = {2'b00, marks_b[2], marks_b[0]};
-    end else begin
-      ge_a = marks_a;
-      ge_b = marks_b;
-    end
-    ge_b = read2_two ? ge_b : 4'b0000;
-    arrival_channel = arrive_channel;
-    for (int m = 1; m <= 8; m++) begin
-      logic reach;
-      reach = 1'b0;
-      for (int i = 0; i <= 4; i++) begin
-        if (m - i >= 0 && m - i <= 4) begin
-          reach = reach | (i == 0 || ge_a[i]) & (m == i || ge_b[m - i]);
-        end
+      for (int c = 0; c < 5; c++) begin
+        count[c] <= (ENTRIES + 1)'(1);
       end
-      arrival_ge[m] = read2_valid & !arrive_data & reach;
-    end
-  end
-
-  assign arrival_dropped = drop;
-
-  // oldest data entry
-  always_comb begin
-    front_valid = 1'b0;
-    front_upper = 1'b0;
-    front_left = 3'd0;
-    for (int p = 0; p < ENTRIES; p++) begin
-      if (win_valid[p] & data_channel(win_channel[p]) & win_age[p] == 2'd0) begin
-        front_valid = 1'b1;
-        front_upper = win_channel[p] == 3'd4;
-        front_left = win_left[p];
+      data_count <= (ENTRIES + 1)'(1);
+    end else begin
+      for (int c = 0; c < 5; c++) begin
+        count[c] <= arrive_channel == 3'(c) ? count_after[c] << (2'(place_a != '0) + 2'(place_b != '0)) : count_after[c];
       end
+      data_count <= arrive_data ? data_after << (2'(place_a != '0) + 2'(place_b != '0)) : data_after;
     end
   end
 
-  // held heads and claims
-  logic [4:0][4:0] held_next;
-  logic [4:0][3:0] accepted_by;
-
-  always_comb begin
+  // heads of a partly taken entry
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 5; c++) begin
-      accepted_by[c] = arrive_channel == 3'(c) ? accepted : 4'd0;
-      held_next[c] = held_after[c] + {1'b0, accepted_by[c]};
+      if (rst | ptr_clear) begin
+        offset[c] <= 2'd0;
+      end else if (accept_a && arrive_channel == 3'(c)) begin
+        offset[c] <= part_a ? skip + part_heads[1:0] : 2'd0;
+      end
     end
   end
 
   assign claim_valid = arrive_data & accepted != 4'd0;
   assign claim_upper = arrive_upper;
   assign claim_lines = accepted;
-
-  always_ff @(posedge clk) begin
-    if (rst | ptr_clear) begin
-      held <= '0;
-    end else begin
-      held <= held_next;
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
@@ -474,7 +447,7 @@ module msg_pack_window
     rptr_next = hdr_rptr;
     for (int c = 0; c < 5; c++) begin
       if (arrive_channel == 3'(c)) begin
-        if (accept_a) begin
+        if (take_whole) begin
           rptr_next[read2_bank][c] = pointer_step(hdr_rptr[read2_bank][c], c);
         end
         if (accept_b) begin
@@ -499,7 +472,8 @@ module msg_pack_window
 
   logic rsp_empty;
 
-  assign rsp_empty = hdr_wptr[0][1] == hdr_rptr[0][1] & hdr_wptr[1][1] == hdr_rptr[1][1] & issue_ptr[0][1] == hdr_rptr[0][1] & issue_ptr[1][1] == hdr_rptr[1][1] & held[1] == 5'd0;
+  assign rsp_empty = hdr_wptr[0][1] == hdr_rptr[0][1] & hdr_wptr[1][1] == hdr_rptr[1][1] & issue_ptr[0][1] == hdr_rptr[0][1]
+                   & issue_ptr[1][1] == hdr_rptr[1][1] & count[1][0] & offset[1] == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
@@ -507,7 +481,7 @@ module msg_pack_window
       rsp_quiet <= 6'd0;
       rsp_idle <= 1'b0;
     end else begin
-      sent_rsp <= sent_rsp + {4'd0, take[1]};
+      sent_rsp <= sent_rsp + {4'd0, sent[1]};
       rsp_quiet <= !rsp_empty ? 6'd0 : rsp_idle ? rsp_quiet : rsp_quiet + 6'd1;
       rsp_idle <= rsp_empty & rsp_quiet == RSP_QUIET;
     end
@@ -560,68 +534,71 @@ module msg_pack_window
 
   assign busy = read1_valid | read2_valid;
 
-  // Credits. Heads taken in are charged against the free credits a cycle
-  // later, off the path through the arrival checks, and until then the
-  // checks count them in the charge.
+  // Credits. Heads are charged to the spare credits when they are taken in,
+  // so every head held here already has its credit. The credits in hand
+  // follow the heads sent, and a pointer clear gives the spare credits back
+  // their value.
   logic [6:0][7:0] returned;
-  logic [4:0][9:0] credit_next;
-  logic [1:0][9:0] line_credit_next;
-  logic [4:0][11:0] free_credit_next;
-  logic [1:0][11:0] free_line_next;
+  logic [4:0][11:0] in_hand_next;
+  logic [1:0][11:0] lines_in_hand_next;
+  logic [4:0][11:0] spare_next;
+  logic [1:0][11:0] spare_lines_next;
 
   always_comb begin
     for (int f = 0; f < 7; f++) begin
       returned[f] = peer_crd_valid ? peer_crd[f] : 8'd0;
     end
     for (int c = 0; c < 5; c++) begin
-      logic [11:0] base;
-      base = peer_crd_reset ? 12'd0 : {2'd0, credit[c]} - {8'd0, take[c]};
-      credit_next[c] = credit_sum(base + {4'd0, returned[c]});
-      if (peer_crd_reset) begin
-        free_credit_next[c] = {4'd0, returned[c]} - {7'd0, held_after[c]};
+      logic [11:0] fresh;
+      fresh = {4'd0, returned[c]};
+      in_hand_next[c] = peer_crd_reset ? fresh : saturate(in_hand[c] + fresh - {8'd0, sent_last[c]});
+      if (ptr_clear) begin
+        spare_next[c] = in_hand_next[c];
+      end else if (peer_crd_reset) begin
+        spare_next[c] = fresh - in_hand[c] + spare[c] - {8'd0, charge[c]};
       end else begin
-        free_credit_next[c] = free_credit[c] + {4'd0, returned[c]} - {8'd0, charge[c]};
+        spare_next[c] = saturate(spare[c] + fresh - {8'd0, charge[c]});
       end
     end
     for (int d = 0; d < 2; d++) begin
-      logic [11:0] base;
-      base = peer_crd_reset ? 12'd0 : {2'd0, line_credit[d]} - {8'd0, take[2 + 2 * d]};
-      line_credit_next[d] = credit_sum(base + {4'd0, returned[5 + d]});
-      if (peer_crd_reset) begin
-        free_line_next[d] = {4'd0, returned[5 + d]} - {7'd0, held_after[2 + 2 * d]};
+      logic [11:0] fresh;
+      fresh = {4'd0, returned[5 + d]};
+      lines_in_hand_next[d] = peer_crd_reset ? fresh : saturate(lines_in_hand[d] + fresh - {8'd0, sent_last[2 + 2 * d]});
+      if (ptr_clear) begin
+        spare_lines_next[d] = lines_in_hand_next[d];
+      end else if (peer_crd_reset) begin
+        spare_lines_next[d] = fresh - lines_in_hand[d] + spare_lines[d] - {8'd0, charge[2 + 2 * d]};
       end else begin
-        free_line_next[d] = free_line[d] + {4'd0, returned[5 + d]} - {8'd0, charge[2 + 2 * d]};
+        spare_lines_next[d] = saturate(spare_lines[d] + fresh - {8'd0, charge[2 + 2 * d]});
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credit <= '0;
-      line_credit <= '0;
-      free_credit <= '0;
-      free_line <= '0;
+      in_hand <= '0;
+      lines_in_hand <= '0;
+      spare <= '0;
+      spare_lines <= '0;
+      spare_ge <= '0;
+      spare_lines_ge <= '0;
       charge <= '0;
+      sent_last <= '0;
     end else begin
-      credit <= credit_next;
-      line_credit <= line_credit_next;
-      charge <= ptr_clear ? '0 : accepted_by;
+      in_hand <= in_hand_next;
+      lines_in_hand <= lines_in_hand_next;
+      spare <= spare_next;
+      spare_lines <= spare_lines_next;
+      sent_last <= ptr_clear ? '0 : sent;
       for (int c = 0; c < 5; c++) begin
-        if (ptr_clear) begin
-          free_credit[c] <= {2'd0, credit_next[c]};
-        end else if ($signed(free_credit_next[c]) > $signed({2'd0, CREDIT_MAX})) begin
-          free_credit[c] <= {2'd0, CREDIT_MAX};
-        end else begin
-          free_credit[c] <= free_credit_next[c];
+        charge[c] <= ptr_clear || arrive_channel != 3'(c) ? 4'd0 : accepted;
+        for (int m = 1; m <= 16; m++) begin
+          spare_ge[c][m] <= !spare_next[c][11] && spare_next[c][10:0] >= 11'(m);
         end
       end
       for (int d = 0; d < 2; d++) begin
-        if (ptr_clear) begin
-          free_line[d] <= {2'd0, line_credit_next[d]};
-        end else if ($signed(free_line_next[d]) > $signed({2'd0, CREDIT_MAX})) begin
-          free_line[d] <= {2'd0, CREDIT_MAX};
-        end else begin
-          free_line[d] <= free_line_next[d];
+        for (int m = 1; m <= 16; m++) begin
+          spare_lines_ge[d][m] <= !spare_lines_next[d][11] && spare_lines_next[d][10:0] >= 11'(m);
         end
       end
     end
@@ -634,52 +611,20 @@ module msg_pack_window
       allow <= '0;
     end else begin
       for (int c = 0; c < 5; c++) begin
-        allow[c] <= covers(free_credit[c], {1'b0, charge[c]} + 5'd1);
-      end
-      allow[2] <= covers(free_credit[2], {1'b0, charge[2]} + 5'd1) & covers(free_line[0], {1'b0, charge[2]} + 5'd1);
-      allow[4] <= covers(free_credit[4], {1'b0, charge[4]} + 5'd1) & covers(free_line[1], {1'b0, charge[4]} + 5'd1);
-    end
-  end
-
-  // Thresholds for the chooser. The heads taken in now arrive late, so the
-  // thresholds of the heads already held are shifted by them.
-  logic [2:0][16:0] after_ge;
-  logic [2:0][16:1] held_ge_next;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      int c;
-      c = i == 2 ? 3 : i;
-      for (int m = 0; m <= 16; m++) begin
-        after_ge[i][m] = held_after[c] >= 5'(m);
-      end
-      for (int m = 1; m <= 16; m++) begin
-        held_ge_next[i][m] = 1'b0;
+        allow[c] <= 1'b0;
         for (int k = 0; k <= 8; k++) begin
-          if (accepted_by[c] == 4'(k) && (m <= k || after_ge[i][m - k])) begin
-            held_ge_next[i][m] = 1'b1;
+          if (charge[c] == 4'(k)) begin
+            allow[c] <= spare_ge[c][k + 1];
           end
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 1; m <= 16; m++) begin
-      held_ge1[m] <= !rst & !ptr_clear & held_ge_next[1][m];
-      credit_ge1[m] <= !rst & credit_next[1] >= 10'(m);
-    end
-    for (int m = 1; m <= 8; m++) begin
-      held_ge0[m] <= !rst & !ptr_clear & held_ge_next[0][m];
-      held_ge3[m] <= !rst & !ptr_clear & held_ge_next[2][m];
-      credit_ge0[m] <= !rst & credit_next[0] >= 10'(m);
-      credit_ge3[m] <= !rst & credit_next[3] >= 10'(m);
-    end
-    for (int m = 1; m <= 2; m++) begin
-      credit_ge2[m] <= !rst & credit_next[2] >= 10'(m);
-      credit_ge4[m] <= !rst & credit_next[4] >= 10'(m);
-      line_credit_ge[0][m] <= !rst & line_credit_next[0] >= 10'(m);
-      line_credit_ge[1][m] <= !rst & line_credit_next[1] >= 10'(m);
+      for (int d = 0; d < 2; d++) begin
+        for (int k = 0; k <= 8; k++) begin
+          if (charge[2 + 2 * d] == 4'(k)) begin
+            allow[2 + 2 * d] <= spare_ge[2 + 2 * d][k + 1] & spare_lines_ge[d][k + 1];
+          end
+        end
+      end
     end
   end
 
