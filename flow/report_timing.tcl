@@ -23,6 +23,30 @@ foreach group [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 }
 puts $report ""
 puts $report [format "design WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+# worst slack by unit, from each failing endpoint's top-level instance
+puts $report ""
+puts $report [format "%-20s %10s %10s" unit "WNS (ps)" failing]
+set worst_by_unit [dict create]
+set failing_by_unit [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_full_name [$path pin]]
+    if {[string first / $endpoint] < 0} {
+        set unit ports
+    } elseif {[string first . $endpoint] < 0} {
+        set unit top
+    } else {
+        set unit [lindex [split $endpoint .] 0]
+    }
+    set slack [sta::time_sta_ui [$path slack]]
+    if {![dict exists $worst_by_unit $unit] || $slack < [dict get $worst_by_unit $unit]} {
+        dict set worst_by_unit $unit $slack
+    }
+    dict incr failing_by_unit $unit
+}
+foreach {unit slack} [lsort -real -stride 2 -index 1 $worst_by_unit] {
+    puts $report [format "%-20s %10.1f %10d" $unit $slack [dict get $failing_by_unit $unit]]
+}
 close $report
 
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1

@@ -31,7 +31,9 @@ close $scopes
 delete {t:$scopeinfo}
 
 # generic synthesis
-synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+# FSM extraction is left out: Yosys stops on an assertion in consteval while it extracts the packer's
+# round-robin pointer (choose.favoured) as a state machine.
+synth -top $design -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 yosys rename -wire t:*DFF*
 opt -purge
 

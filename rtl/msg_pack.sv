@@ -36,8 +36,6 @@ module msg_pack
   logic [ENTRIES-1:0] used;
   logic [ENTRIES-1:0] freed;
   logic [ENTRIES-1:0][2:0] used_heads;
-  logic [4:0][1:0] freed_count;
-  logic data_freed;
   logic [4:0][3:0] sent;
   logic [ENTRIES-1:0] win_valid;
   logic [ENTRIES-1:0][4:0] win_channel;
@@ -72,8 +70,6 @@ module msg_pack
     .used(used),
     .freed(freed),
     .used_heads(used_heads),
-    .freed_count(freed_count),
-    .data_freed(data_freed),
     .sent(sent),
     .win_valid(win_valid),
     .win_channel(win_channel),
@@ -130,6 +126,7 @@ module msg_pack
   logic [1:0][3:0][4*ENTRIES-1:0] sel_unit;
   logic [1:0][3:0] sel_mask;
   logic [1:0][2:0] sel_quarter;
+  logic [1:0][7:0] sel_row;
   logic choose_idle;
 
   msg_pack_choose #(
@@ -156,11 +153,10 @@ module msg_pack
     .sel_unit(sel_unit),
     .sel_mask(sel_mask),
     .sel_quarter(sel_quarter),
+    .sel_row(sel_row),
     .used(used),
     .freed(freed),
     .used_heads(used_heads),
-    .freed_count(freed_count),
-    .data_freed(data_freed),
     .sent(sent),
     .row_release(row_release),
     .owing(owing),
@@ -183,6 +179,7 @@ module msg_pack
     .sel_unit(sel_unit),
     .sel_mask(sel_mask),
     .sel_quarter(sel_quarter),
+    .sel_row(sel_row),
     .win_entry(win_entry),
     .row_data(row_data),
     .row_upper(row_upper),

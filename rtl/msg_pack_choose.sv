@@ -24,11 +24,10 @@ module msg_pack_choose
   output logic [1:0][3:0][4*ENTRIES-1:0]        sel_unit,
   output logic [1:0][3:0]                       sel_mask,
   output logic [1:0][2:0]                       sel_quarter,
+  output logic [1:0][7:0]                       sel_row,
   output logic [ENTRIES-1:0]                    used,
   output logic [ENTRIES-1:0]                    freed,
   output logic [ENTRIES-1:0][2:0]               used_heads,
-  output logic [4:0][1:0]                       freed_count,
-  output logic                                  data_freed,
   output logic [4:0][3:0]                       sent,
   output logic                                  row_release,
   output logic                                  owing,
@@ -60,7 +59,7 @@ module msg_pack_choose
   // decision state
   logic [3:0] owed;
   logic [3:0] quarter;
-  logic [4:0] favoured;
+  (* fsm_encoding = "none" *) logic [4:0] favoured;
 
   // Rows ready or read beyond the owed data slots, worked out a cycle early.
   // The data lanes placed now lower the owed count and raise the quarter
@@ -164,20 +163,24 @@ module msg_pack_choose
     end
   end
 
+  // The second pick is found from the favoured channel too, beside the
+  // first rather than after it, to keep the choice shallow.
   always_comb begin
+    logic earlier;
+    logic twice;
     second_pick = '0;
-    second_same = 1'b0;
-    for (int a = 0; a < 5; a++) begin
-      if (first_pick[a]) begin
-        second_same = has_second[a];
-        for (int step = 4; step >= 1; step--) begin
-          if (ready[after(a, step)]) begin
-            second_pick = 5'b00001 << after(a, step);
-            second_same = 1'b0;
-          end
+    for (int f = 0; f < 5; f++) begin
+      earlier = 1'b0;
+      twice = 1'b0;
+      for (int step = 0; step < 4; step++) begin
+        twice = twice | earlier & ready[after(f, step)];
+        earlier = earlier | ready[after(f, step)];
+        if (favoured[f] && ready[after(f, step + 1)] && earlier && !twice) begin
+          second_pick[after(f, step + 1)] = 1'b1;
         end
       end
     end
+    second_same = (ready & (ready - 5'd1)) == 5'd0 && (first_pick & has_second) != '0;
   end
 
   // heads of each pick
@@ -280,23 +283,30 @@ module msg_pack_choose
     end
   end
 
+  // A piece leaves whole unless it is a data piece with heads to spare.
+  logic [4:0] whole_first;
+  logic whole_a;
+  logic whole_b;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      whole_first[c] = !DATA[c] | first_heads[c] == first_left[c];
+    end
+    whole_a = (first_pick & whole_first) != '0;
+    whole_b = second_same | (second_pick & ~DATA) != '0 | second_data & front_left <= (line_two_late ? 3'd2 : 3'd1);
+  end
+
   always_comb begin
     logic gone_a;
     logic gone_b;
-    gone_a = 1'b0;
-    gone_b = 1'b0;
+    gone_a = place_a & whole_a;
+    gone_b = place_b & whole_b;
     for (int p = 0; p < ENTRIES; p++) begin
       used[p] = place_a & spot_a[p] | place_b & spot_b[p];
       used_heads[p] = place_a & spot_a[p] ? heads_a : place_b & spot_b[p] ? heads_b : 3'd0;
-      freed[p] = used[p] & used_heads[p] == win_left[p];
-      gone_a = gone_a | spot_a[p] & heads_a == win_left[p];
-      gone_b = gone_b | spot_b[p] & heads_b == win_left[p];
+      freed[p] = gone_a & spot_a[p] | gone_b & spot_b[p];
     end
-    gone_a = gone_a & place_a;
-    gone_b = gone_b & place_b;
-    data_freed = gone_a & first_data | gone_b & second_data;
     for (int c = 0; c < 5; c++) begin
-      freed_count[c] = 2'(gone_a & first_pick[c]) + 2'(gone_b & second_channel[c]);
       sent[c] = (place_a & first_pick[c] ? {1'b0, heads_a} : 4'd0) + (place_b & second_channel[c] ? {1'b0, heads_b} : 4'd0);
     end
   end
@@ -363,8 +373,10 @@ module msg_pack_choose
     end
     sel_format[0] <= format_a;
     sel_format[1] <= owed_none ? format_b : format_a;
-    sel_unit[0] <= source_a;
-    sel_unit[1] <= owed_none ? source_b : source_a;
+    sel_unit[0] <= kind[0] == KIND_HEAD ? source_a : '0;
+    sel_unit[1] <= kind[1] != KIND_HEAD ? '0 : owed_none ? source_b : source_a;
+    sel_row[0] <= kind[0] == KIND_DATA ? 8'b00000001 << quarter[2:0] : 8'd0;
+    sel_row[1] <= kind[1] != KIND_DATA ? 8'd0 : kind[0] == KIND_DATA ? 8'b00000001 << (quarter[2:0] + 3'd1) : 8'b00000001 << quarter[2:0];
     sel_mask[0] <= mask_a;
     sel_mask[1] <= owed_none ? mask_b : mask_a;
     sel_quarter[0] <= quarter[2:0];

@@ -14,6 +14,7 @@ module msg_pack_slots
   input  logic [1:0][3:0][4*ENTRIES-1:0] sel_unit,
   input  logic [1:0][3:0]                sel_mask,
   input  logic [1:0][2:0]                sel_quarter,
+  input  logic [1:0][2*ROWS-1:0]         sel_row,
   input  logic [ENTRIES-1:0][127:0]      win_entry,
   input  logic [ROWS-1:0][255:0]         row_data,
   input  logic [ROWS-1:0]                row_upper,
@@ -38,10 +39,15 @@ module msg_pack_slots
 
   assign words = win_entry;
 
+  // Heads and quarters of a line are picked by one-hot selects, so a lane
+  // is a single AND-OR of the window words and the rows.
+  logic [2*ROWS-1:0][127:0] quarters;
+
+  assign quarters = row_data;
+
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       logic [SLOT_BITS-1:0] row;
-      logic [127:0] heads;
       for (int u = 0; u < 4; u++) begin
         logic [31:0] unit;
         unit = '0;
@@ -53,17 +59,18 @@ module msg_pack_slots
         if (sel_mask[l][u]) begin
           unit[31:24] = 8'd0;
         end
-        heads[32 * u +: 32] = unit;
+        for (int q = 0; q < 2 * ROWS; q++) begin
+          unit = unit | {32{sel_row[l][q]}} & quarters[q][32 * u +: 32];
+        end
+        lane_data[l][32 * u +: 32] = unit;
       end
 
       row = sel_quarter[l][SLOT_BITS:1];
       presented[l] = sel_kind[l] != 2'd0;
       if (sel_kind[l] == KIND_DATA) begin
         lane_format[l] = row_upper[row] ? FMT_DATA1 : FMT_DATA0;
-        lane_data[l] = sel_quarter[l][0] ? row_data[row][255:128] : row_data[row][127:0];
       end else begin
         lane_format[l] = sel_format[l];
-        lane_data[l] = heads;
       end
     end
   end
@@ -81,11 +88,14 @@ module msg_pack_slots
   assign count_next = offered - COUNT_BITS'(tx_slot_take);
   assign chosen = COUNT_BITS'(kind_next[0] != 2'd0) + COUNT_BITS'(kind_next[0] != 2'd0 && kind_next[1] != 2'd0);
 
+  logic none_held;
+  logic one_held;
+
   always_comb begin
-    if (count == '0) begin
+    if (none_held) begin
       tx_slot_data = lane_data;
       tx_slot_format = lane_format;
-    end else if (count == COUNT_BITS'(1)) begin
+    end else if (one_held) begin
       tx_slot_data = {lane_data[0], held_data[0]};
       tx_slot_format = {lane_format[0], held_format[0]};
     end else begin
@@ -130,9 +140,13 @@ module msg_pack_slots
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
       count <= '0;
+      none_held <= 1'b1;
+      one_held <= 1'b0;
       tx_slot_valid <= 2'b00;
     end else begin
       count <= count_next;
+      none_held <= count_next == '0;
+      one_held <= count_next == COUNT_BITS'(1);
       tx_slot_valid <= {count_next + chosen >= COUNT_BITS'(2), count_next + chosen != '0};
     end
   end

@@ -20,8 +20,6 @@ module msg_pack_window
   input  logic [ENTRIES-1:0]        used,
   input  logic [ENTRIES-1:0]        freed,
   input  logic [ENTRIES-1:0][2:0]   used_heads,
-  input  logic [4:0][1:0]           freed_count,
-  input  logic                      data_freed,
   input  logic [4:0][3:0]           sent,
   output logic [ENTRIES-1:0]        win_valid,
   output logic [ENTRIES-1:0][4:0]   win_channel,
@@ -57,23 +55,26 @@ module msg_pack_window
     return 6'(channel_base(channel)) + {1'b0, index};
   endfunction
 
-  function automatic logic [2:0] head_count(input logic [3:0] marks, input logic wide);
-    logic [2:0] count;
-    if (wide) begin
-      count = {2'd0, marks[0]} + {2'd0, marks[2]};
-    end else begin
-      count = {2'd0, marks[0]} + {2'd0, marks[1]} + {2'd0, marks[2]} + {2'd0, marks[3]};
-    end
-    return count;
-  endfunction
-
   // A request head may pass once the responses counted in its tag are out.
   // The tag wraps at 256 while at most 112 responses can be queued ahead of
   // it, so a tag less than 128 ahead of the sent count is read as ahead. A
   // head that fell 128 or more behind reads the same way, and it is let go
   // once the response channel has been idle for a while.
-  function automatic logic tag_clear(input logic mark, input logic [7:0] tag, input logic [7:0] count);
-    return !mark | 8'(count - tag) < 8'd128;
+  //
+  // The compare is made against a copy of the sent count a cycle old, which
+  // only holds a request back longer. The copy is kept as flags against each
+  // value of the tag's high and low parts, so an arriving tag needs only a
+  // lookup and no subtraction.
+  logic seen_top;
+  logic [7:0] seen_high_below;
+  logic [7:0] seen_high_equal;
+  logic [15:0] seen_low_below;
+
+  function automatic logic tag_clear(input logic mark, input logic [7:0] tag, input logic top, input logic [7:0] high_below,
+                                     input logic [7:0] high_equal, input logic [15:0] low_below);
+    logic borrow;
+    borrow = high_below[tag[6:4]] | high_equal[tag[6:4]] & low_below[tag[3:0]];
+    return !mark | !(top ^ tag[7] ^ borrow);
   endfunction
 
   function automatic logic [11:0] saturate(input logic [11:0] value);
@@ -82,10 +83,17 @@ module msg_pack_window
 
   // positions
   logic [ENTRIES-1:0] old;
-  logic [ENTRIES-1:0][ENTRIES-1:0] rank;
-  logic [ENTRIES-1:0][ENTRIES-1:0] order;
-  logic [4:0][ENTRIES:0] count;
-  logic [ENTRIES:0] data_count;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+  logic [4:0] holding;
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      holding[c] = 1'b0;
+      for (int p = 0; p < ENTRIES; p++) begin
+        holding[c] = holding[c] | win_valid[p] & win_channel[p][c];
+      end
+    end
+  end
 
   // credits
   logic [4:0][11:0] in_hand;
@@ -99,14 +107,22 @@ module msg_pack_window
   logic [4:0] allow;
   logic [4:0][1:0] offset;
   logic [1:0][5:0] claim;
-  logic [1:0][5:0] unclaimed;
+  logic [1:0][16:1] waiting_ge;
   logic [7:0] sent_rsp;
   logic [5:0] rsp_quiet;
   logic rsp_idle;
+  logic rsp_empty;
 
-  always_comb begin
+  // Lines in the queue not yet claimed, as thresholds. They are found from
+  // the claims as they stand after this cycle, so the lines claimed in the
+  // next cycle are stepped over with the charge, as for the credits.
+  always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
-      unclaimed[d] = dat_wptr[d] - claim[d];
+      logic [5:0] waiting;
+      waiting = dat_wptr[d] - claim[d] - (claim_valid && claim_upper == 1'(d) ? {2'd0, claim_lines} : 6'd0);
+      for (int m = 1; m <= 16; m++) begin
+        waiting_ge[d][m] <= !rst && !ptr_clear && waiting >= 6'(m);
+      end
     end
   end
 
@@ -131,6 +147,10 @@ module msg_pack_window
   logic [2:0] read2_channel;
   logic read2_bank;
   logic read2_two;
+  logic arrive_valid;
+  logic dropped;
+  logic [2:0] dropped_channel;
+  logic [4:0] rewind;
 
   // Reads run ahead of the room they need. Positions filled last cycle are
   // expected to leave this cycle, so only older ones count against the
@@ -150,10 +170,8 @@ module msg_pack_window
       next_bank[c] = issue_ptr[0][c] != issue_ptr[1][c];
       pend_one[c] = hdr_wptr[next_bank[c]][c] != issue_ptr[next_bank[c]][c];
       pend_two[c] = hdr_wptr[!next_bank[c]][c] != issue_ptr[!next_bank[c]][c];
-      eligible[c] = pend_one[c] & allow[c] & !drain & budget[0];
+      eligible[c] = pend_one[c] & allow[c] & !drain & budget[0] & !rewind[c];
     end
-    eligible[2] = eligible[2] & unclaimed[0] != 6'd0;
-    eligible[4] = eligible[4] & unclaimed[1] != 6'd0;
   end
 
   always_comb begin
@@ -195,10 +213,12 @@ module msg_pack_window
   logic arrive_upper;
   logic [3:0] marks_a;
   logic [3:0] marks_b;
-  logic [2:0] heads_a;
+  logic [4:1] ge_a;
+  logic [4:1] ge_b;
+  logic [4:0] rest_ge;
+  logic [2:0] rest_a;
   logic [2:0] heads_b;
   logic [1:0] skip;
-  logic [2:0] rest_a;
   logic need_a;
   logic need_b;
 
@@ -210,12 +230,28 @@ module msg_pack_window
   assign arrive_upper = arrive_channel == 3'd4;
   assign marks_a = {entry_a[96], entry_a[64], entry_a[32], entry_a[0]};
   assign marks_b = {entry_b[96], entry_b[64], entry_b[32], entry_b[0]};
-  assign heads_a = head_count(marks_a, arrive_wide);
-  assign heads_b = read2_two ? head_count(marks_b, arrive_wide) : 3'd0;
-  assign skip = offset[arrive_channel];
-  assign rest_a = heads_a - {1'b0, skip};
-  assign need_a = rest_a != 3'd0;
-  assign need_b = heads_b != 3'd0;
+
+  // Heads are packed from unit 0, so the presence bits read as a count. The
+  // heads of an entry already taken in part are stepped over.
+  always_comb begin
+    ge_a = arrive_wide ? {2'b00, marks_a[2], marks_a[0]} : marks_a;
+    ge_b = arrive_wide ? {2'b00, marks_b[2], marks_b[0]} : marks_b;
+    ge_b = read2_two ? ge_b : 4'b0000;
+    rest_ge[0] = 1'b1;
+    for (int m = 1; m <= 4; m++) begin
+      rest_ge[m] = 1'b0;
+      for (int k = 0; k <= 3; k++) begin
+        if (skip == 2'(k) && m + k <= 4) begin
+          rest_ge[m] = ge_a[m + k];
+        end
+      end
+    end
+    rest_a = 3'(rest_ge[1]) + 3'(rest_ge[2]) + 3'(rest_ge[3]) + 3'(rest_ge[4]);
+    heads_b = 3'(ge_b[1]) + 3'(ge_b[2]) + 3'(ge_b[3]) + 3'(ge_b[4]);
+  end
+
+  assign need_a = rest_ge[1];
+  assign need_b = ge_b[1];
 
   // Credits left for the arriving channel, as a thermometer. The heads taken
   // in last cycle are still in the charge and are stepped over here.
@@ -236,7 +272,7 @@ module msg_pack_window
       line_cover[d] = '0;
       for (int k = 0; k <= 8; k++) begin
         if (charge[2 + 2 * d] == 4'(k)) begin
-          line_cover[d] = spare_lines_ge[d][k + 1 +: 8];
+          line_cover[d] = spare_lines_ge[d][k + 1 +: 8] & waiting_ge[d][k + 1 +: 8];
         end
       end
     end
@@ -248,7 +284,7 @@ module msg_pack_window
     end
     if (arrive_data) begin
       for (int m = 1; m <= 8; m++) begin
-        reach[m] = reach[m] & line_cover[arrive_upper][m] & unclaimed[arrive_upper] >= 6'(m);
+        reach[m] = reach[m] & line_cover[arrive_upper][m];
       end
     end
   end
@@ -298,40 +334,29 @@ module msg_pack_window
   logic [2:0] placed_a;
   logic [3:0] accepted;
 
-  assign alone = count[arrive_channel][0];
+  assign alone = !holding[arrive_channel];
   always_comb begin
-    whole_a = !need_a;
+    whole_a = 1'b1;
     for (int m = 1; m <= 4; m++) begin
-      if (rest_a == 3'(m)) begin
-        whole_a = reach[m];
-      end
+      whole_a = whole_a & (!rest_ge[m] | reach[m]);
     end
   end
 
   assign part_a = !whole_a & alone & reach[1];
   assign part_heads = reach[3] ? 3'd3 : reach[2] ? 3'd2 : 3'd1;
-  assign snoop_a = arrive_channel != 3'd0 | rsp_idle
-                 | tag_clear(marks_a[0] & skip == 2'd0, entry_a[63:56], sent_rsp) & tag_clear(marks_a[2], entry_a[127:120], sent_rsp);
-  assign snoop_b = arrive_channel != 3'd0 | rsp_idle
-                 | tag_clear(marks_b[0], entry_b[63:56], sent_rsp) & tag_clear(marks_b[2], entry_b[127:120], sent_rsp);
+  assign snoop_a = arrive_channel != 3'd0 | rsp_idle & rsp_empty
+                 | tag_clear(marks_a[0] & skip == 2'd0, entry_a[63:56], seen_top, seen_high_below, seen_high_equal, seen_low_below) & tag_clear(marks_a[2], entry_a[127:120], seen_top, seen_high_below, seen_high_equal, seen_low_below);
+  assign snoop_b = arrive_channel != 3'd0 | rsp_idle & rsp_empty
+                 | tag_clear(marks_b[0], entry_b[63:56], seen_top, seen_high_below, seen_high_equal, seen_low_below) & tag_clear(marks_b[2], entry_b[127:120], seen_top, seen_high_below, seen_high_equal, seen_low_below);
   assign fits_a = (whole_a | part_a) & snoop_a;
 
   always_comb begin
-    logic [3:0] both;
-    logic covered;
-    both = {1'b0, rest_a} + {1'b0, heads_b};
-    accept_a = read2_valid & !peer_crd_reset & fits_a & (room_one | !need_a);
+    accept_a = arrive_valid & !peer_crd_reset & fits_a & room_one;
     take_whole = accept_a & whole_a;
-    covered = both == 4'd0;
-    for (int m = 1; m <= 8; m++) begin
-      if (both == 4'(m)) begin
-        covered = reach[m];
-      end
-    end
-    accept_b = take_whole & read2_two & snoop_b & covered & (need_a & need_b ? room_two : room_one | !need_b);
-    drop = read2_valid & (!take_whole | read2_two & !accept_b);
+    accept_b = take_whole & read2_two & snoop_b & reach[8] & room_two;
+    drop = arrive_valid & (!take_whole | read2_two & !accept_b);
     placed_a = part_a ? part_heads : rest_a;
-    accepted = (accept_a ? {1'b0, placed_a} : 4'd0) + (accept_b ? {1'b0, heads_b} : 4'd0);
+    accepted = accept_b ? {1'b0, rest_a} + {1'b0, heads_b} : accept_a ? {1'b0, placed_a} : 4'd0;
   end
 
   // positions filled
@@ -339,22 +364,14 @@ module msg_pack_window
   logic [ENTRIES-1:0] spot_b;
   logic [ENTRIES-1:0] place_a;
   logic [ENTRIES-1:0] place_b;
-  logic [4:0][ENTRIES:0] count_after;
-  logic [ENTRIES:0] data_after;
 
   // Arrivals are written into free places whether or not they are taken in,
-  // so the wide write enables do not wait for the checks.
-  assign spot_a = read2_valid & need_a ? first_free : '0;
-  assign spot_b = read2_valid & read2_two & need_b ? (need_a ? second_free : first_free) : '0;
-  assign place_a = accept_a ? spot_a : '0;
-  assign place_b = accept_b ? spot_b : '0;
-
-  always_comb begin
-    for (int c = 0; c < 5; c++) begin
-      count_after[c] = count[c] >> freed_count[c];
-    end
-    data_after = data_count >> data_freed;
-  end
+  // so the wide write enables do not wait for the checks. Each place picks
+  // its bank directly.
+  assign spot_a = arrive_valid ? first_free : '0;
+  assign spot_b = arrive_valid & read2_two ? second_free : '0;
+  assign place_a = accept_a & need_a ? spot_a : '0;
+  assign place_b = accept_b & need_b ? spot_b : '0;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < ENTRIES; p++) begin
@@ -371,62 +388,79 @@ module msg_pack_window
       end
       if (spot_a[p] | spot_b[p]) begin
         win_channel[p] <= 5'b00001 << arrive_channel;
-        win_entry[p] <= spot_a[p] ? entry_a : entry_b;
+        win_entry[p] <= hdr_rd_data[spot_a[p] ^ !read2_bank];
         win_left[p] <= spot_a[p] ? placed_a : heads_b;
         win_base[p] <= !spot_a[p] ? 2'd0 : arrive_wide ? {skip[0], 1'b0} : skip;
-        rank[p] <= ENTRIES'(count_after[arrive_channel] << (spot_b[p] & need_a));
-        order[p] <= arrive_data ? ENTRIES'(data_after << (spot_b[p] & need_a)) : '0;
-      end else begin
-        if (used[p]) begin
-          win_left[p] <= left_next;
-          win_base[p] <= win_base[p] + step[1:0];
+      end else if (used[p]) begin
+        win_left[p] <= left_next;
+        win_base[p] <= win_base[p] + step[1:0];
+      end
+    end
+  end
+
+  // Age order. A place filled now is younger than every other, and entry b
+  // is younger than entry a. Freeing a place needs no update, so the order
+  // stays off the path through the choice.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < ENTRIES; p++) begin
+      for (int q = 0; q < ENTRIES; q++) begin
+        if (spot_a[q] | spot_b[q]) begin
+          older[p][q] <= p != q && !(spot_b[p] & spot_a[q]);
+        end else if (spot_a[p] | spot_b[p]) begin
+          older[p][q] <= 1'b0;
         end
-        for (int c = 0; c < 5; c++) begin
-          if (win_channel[p][c]) begin
-            rank[p] <= rank[p] >> freed_count[c];
-          end
-        end
-        order[p] <= order[p] >> data_freed;
       end
     end
   end
 
   always_comb begin
     for (int p = 0; p < ENTRIES; p++) begin
-      win_first[p] = rank[p][0];
-      win_second[p] = ENTRIES > 1 && rank[p][1 % ENTRIES];
-      win_front[p] = order[p][0];
+      logic [ENTRIES-1:0] ahead;
+      logic [ENTRIES-1:0] data_ahead;
+      for (int q = 0; q < ENTRIES; q++) begin
+        ahead[q] = win_valid[q] & older[q][p] & (win_channel[q] & win_channel[p]) != '0;
+        data_ahead[q] = win_valid[q] & older[q][p] & (win_channel[q][2] | win_channel[q][4]);
+      end
+      win_first[p] = ahead == '0;
+      win_second[p] = ahead != '0 && (ahead & (ahead - 1'b1)) == '0;
+      win_front[p] = data_ahead == '0;
+    end
+  end
+
+  // Heads of a partly taken entry. The offset of the next arrival is picked
+  // a cycle ahead.
+  logic [4:0][1:0] offset_next;
+
+  always_comb begin
+    offset_next = offset;
+    for (int c = 0; c < 5; c++) begin
+      if (accept_a && arrive_channel == 3'(c)) begin
+        offset_next[c] = part_a ? skip + part_heads[1:0] : 2'd0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
-      for (int c = 0; c < 5; c++) begin
-        count[c] <= (ENTRIES + 1)'(1);
-      end
-      data_count <= (ENTRIES + 1)'(1);
+      offset <= '0;
+      skip <= 2'd0;
     end else begin
-      for (int c = 0; c < 5; c++) begin
-        count[c] <= arrive_channel == 3'(c) ? count_after[c] << (2'(place_a != '0) + 2'(place_b != '0)) : count_after[c];
-      end
-      data_count <= arrive_data ? data_after << (2'(place_a != '0) + 2'(place_b != '0)) : data_after;
+      offset <= offset_next;
+      skip <= offset_next[read1_channel];
     end
   end
 
-  // heads of a partly taken entry
+  // Lines are claimed for the rows a cycle after their heads are taken in,
+  // and the count of lines not yet claimed includes that cycle.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 5; c++) begin
-      if (rst | ptr_clear) begin
-        offset[c] <= 2'd0;
-      end else if (accept_a && arrive_channel == 3'(c)) begin
-        offset[c] <= part_a ? skip + part_heads[1:0] : 2'd0;
-      end
+    if (rst | ptr_clear) begin
+      claim_valid <= 1'b0;
+    end else begin
+      claim_valid <= arrive_data & (accept_a & need_a | accept_b & need_b);
     end
+    claim_upper <= arrive_upper;
+    claim_lines <= accepted;
   end
-
-  assign claim_valid = arrive_data & accepted != 4'd0;
-  assign claim_upper = arrive_upper;
-  assign claim_lines = accepted;
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
@@ -435,7 +469,7 @@ module msg_pack_window
       end else if (rst) begin
         claim[d] <= dat_rptr[d];
       end else if (claim_valid && claim_upper == 1'(d)) begin
-        claim[d] <= claim[d] + {2'd0, accepted};
+        claim[d] <= claim[d] + {2'd0, claim_lines};
       end
     end
   end
@@ -467,37 +501,65 @@ module msg_pack_window
 
   // The response channel counts as idle once nothing of it has been queued,
   // read or held here for RSP_QUIET cycles. That is longer than a committed
-  // response can take to show up behind a request committed after it.
+  // response can take to show up behind a request committed after it. A
+  // response that shows up in the last of those cycles still holds the
+  // request back, as the release also needs the channel empty now.
   localparam logic [5:0] RSP_QUIET = 6'd32;
 
-  logic rsp_empty;
-
   assign rsp_empty = hdr_wptr[0][1] == hdr_rptr[0][1] & hdr_wptr[1][1] == hdr_rptr[1][1] & issue_ptr[0][1] == hdr_rptr[0][1]
-                   & issue_ptr[1][1] == hdr_rptr[1][1] & count[1][0] & offset[1] == 2'd0;
+                   & issue_ptr[1][1] == hdr_rptr[1][1] & !holding[1] & offset[1] == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
       sent_rsp <= 8'd0;
+      seen_top <= 1'b0;
+      seen_high_below <= 8'hfe;
+      seen_high_equal <= 8'h01;
+      seen_low_below <= 16'hfffe;
       rsp_quiet <= 6'd0;
       rsp_idle <= 1'b0;
     end else begin
       sent_rsp <= sent_rsp + {4'd0, sent[1]};
+      seen_top <= sent_rsp[7];
+      for (int v = 0; v < 8; v++) begin
+        seen_high_below[v] <= sent_rsp[6:4] < 3'(v);
+        seen_high_equal[v] <= sent_rsp[6:4] == 3'(v);
+      end
+      for (int v = 0; v < 16; v++) begin
+        seen_low_below[v] <= sent_rsp[3:0] < 4'(v);
+      end
       rsp_quiet <= !rsp_empty ? 6'd0 : rsp_idle ? rsp_quiet : rsp_quiet + 6'd1;
       rsp_idle <= rsp_empty & rsp_quiet == RSP_QUIET;
     end
   end
 
-  // A dropped arrival rewinds its channel to the first entry not yet taken in,
-  // and every later read of that channel still in flight is discarded.
+  // A dropped arrival rewinds its channel to the first entry not yet taken
+  // in, a cycle later, and every later read of that channel still in flight
+  // is discarded. The channel is not read in that cycle.
+  always_ff @(posedge clk) begin
+    if (rst | ptr_clear) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= drop;
+    end
+    dropped_channel <= arrive_channel;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      rewind[c] = dropped & dropped_channel == 3'(c);
+    end
+  end
+
+  assign arrive_valid = read2_valid & !rewind[read2_channel];
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 5; c++) begin
       for (int b = 0; b < 2; b++) begin
         if (ptr_clear) begin
           issue_ptr[b][c] <= 5'd0;
-        end else if (rst) begin
+        end else if (rst | rewind[c]) begin
           issue_ptr[b][c] <= hdr_rptr[b][c];
-        end else if (drop && arrive_channel == 3'(c)) begin
-          issue_ptr[b][c] <= rptr_next[b][c];
         end else if (hdr_rd_en[b] && pick == 3'(c)) begin
           issue_ptr[b][c] <= pointer_step(issue_ptr[b][c], c);
         end
@@ -511,7 +573,7 @@ module msg_pack_window
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
       read_turn <= 3'd0;
-    end else if (read2_valid && (accept_a || !fits_a)) begin
+    end else if (arrive_valid && (accept_a || !fits_a)) begin
       read_turn <= arrive_channel == 3'd4 ? 3'd0 : arrive_channel + 3'd1;
     end
   end
@@ -521,8 +583,8 @@ module msg_pack_window
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
-      read1_valid <= pick_valid & !(drop & arrive_channel == pick);
-      read2_valid <= read1_valid & !(drop & arrive_channel == read1_channel);
+      read1_valid <= pick_valid;
+      read2_valid <= read1_valid & !rewind[read1_channel];
     end
     read1_channel <= pick;
     read1_bank <= pick_bank;
@@ -535,7 +597,8 @@ module msg_pack_window
   assign busy = read1_valid | read2_valid;
 
   // Credits. Heads are charged to the spare credits when they are taken in,
-  // so every head held here already has its credit. The credits in hand
+  // so every head held here already has its credit. The thresholds leave
+  // out the credits returned in the same cycle, which count a cycle later. The credits in hand
   // follow the heads sent, and a pointer clear gives the spare credits back
   // their value.
   logic [6:0][7:0] returned;
@@ -544,17 +607,27 @@ module msg_pack_window
   logic [4:0][11:0] spare_next;
   logic [1:0][11:0] spare_lines_next;
 
-  always_comb begin
-    for (int f = 0; f < 7; f++) begin
-      returned[f] = peer_crd_valid ? peer_crd[f] : 8'd0;
+  logic restart;
+
+  // returns are registered before the sums
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      returned <= '0;
+      restart <= 1'b0;
+    end else begin
+      returned <= peer_crd_valid ? peer_crd : '0;
+      restart <= peer_crd_reset;
     end
+  end
+
+  always_comb begin
     for (int c = 0; c < 5; c++) begin
       logic [11:0] fresh;
       fresh = {4'd0, returned[c]};
-      in_hand_next[c] = peer_crd_reset ? fresh : saturate(in_hand[c] + fresh - {8'd0, sent_last[c]});
+      in_hand_next[c] = restart ? fresh : saturate(in_hand[c] + fresh - {8'd0, sent_last[c]});
       if (ptr_clear) begin
         spare_next[c] = in_hand_next[c];
-      end else if (peer_crd_reset) begin
+      end else if (restart) begin
         spare_next[c] = fresh - in_hand[c] + spare[c] - {8'd0, charge[c]};
       end else begin
         spare_next[c] = saturate(spare[c] + fresh - {8'd0, charge[c]});
@@ -563,10 +636,10 @@ module msg_pack_window
     for (int d = 0; d < 2; d++) begin
       logic [11:0] fresh;
       fresh = {4'd0, returned[5 + d]};
-      lines_in_hand_next[d] = peer_crd_reset ? fresh : saturate(lines_in_hand[d] + fresh - {8'd0, sent_last[2 + 2 * d]});
+      lines_in_hand_next[d] = restart ? fresh : saturate(lines_in_hand[d] + fresh - {8'd0, sent_last[2 + 2 * d]});
       if (ptr_clear) begin
         spare_lines_next[d] = lines_in_hand_next[d];
-      end else if (peer_crd_reset) begin
+      end else if (restart) begin
         spare_lines_next[d] = fresh - lines_in_hand[d] + spare_lines[d] - {8'd0, charge[2 + 2 * d]};
       end else begin
         spare_lines_next[d] = saturate(spare_lines[d] + fresh - {8'd0, charge[2 + 2 * d]});
@@ -591,14 +664,18 @@ module msg_pack_window
       spare_lines <= spare_lines_next;
       sent_last <= ptr_clear ? '0 : sent;
       for (int c = 0; c < 5; c++) begin
+        logic [11:0] kept;
+        kept = spare[c] - {8'd0, charge[c]};
         charge[c] <= ptr_clear || arrive_channel != 3'(c) ? 4'd0 : accepted;
         for (int m = 1; m <= 16; m++) begin
-          spare_ge[c][m] <= !spare_next[c][11] && spare_next[c][10:0] >= 11'(m);
+          spare_ge[c][m] <= !ptr_clear && !restart && !kept[11] && kept[10:0] >= 11'(m);
         end
       end
       for (int d = 0; d < 2; d++) begin
+        logic [11:0] kept;
+        kept = spare_lines[d] - {8'd0, charge[2 + 2 * d]};
         for (int m = 1; m <= 16; m++) begin
-          spare_lines_ge[d][m] <= !spare_lines_next[d][11] && spare_lines_next[d][10:0] >= 11'(m);
+          spare_lines_ge[d][m] <= !ptr_clear && !restart && !kept[11] && kept[10:0] >= 11'(m);
         end
       end
     end
@@ -621,7 +698,7 @@ module msg_pack_window
       for (int d = 0; d < 2; d++) begin
         for (int k = 0; k <= 8; k++) begin
           if (charge[2 + 2 * d] == 4'(k)) begin
-            allow[2 + 2 * d] <= spare_ge[2 + 2 * d][k + 1] & spare_lines_ge[d][k + 1];
+            allow[2 + 2 * d] <= spare_ge[2 + 2 * d][k + 1] & spare_lines_ge[d][k + 1] & waiting_ge[d][k + 1];
           end
         end
       end
