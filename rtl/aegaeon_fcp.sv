@@ -78,17 +78,33 @@ module aegaeon_fcp
   );
 
   // domain resets
-  logic sw_rst;
-  logic dev_rst;
+  // Each link domain's reset leaves its synchronizer and handshake on one copy
+  // per group of units, so that no single flop drives every register of the
+  // domain. The handshake itself runs on the register copy.
+  localparam int RESET_COPIES = 7;
+  localparam int REGISTERS_COPY = 0;
+  localparam int LINK_COPY = 1;
+  localparam int UNPACK_COPY = 2;
+  localparam int QUEUE_WRITE_COPY = 3;
+  localparam int QUEUE_READ_COPY = 4;
+  localparam int PACK_COPY = 5;
+  localparam int TRANSMIT_COPY = 6;
+
+  logic [RESET_COPIES-1:0] sw_rst;
+  logic [RESET_COPIES-1:0] dev_rst;
   logic apb_rst;
 
-  reset_sync u_sw_reset_sync (
+  reset_sync #(
+    .COPIES(RESET_COPIES)
+  ) u_sw_reset_sync (
     .clk      (sw_domain_clk),
     .rst_n_raw(sw_rst_n),
     .rst      (sw_rst)
   );
 
-  reset_sync u_dev_reset_sync (
+  reset_sync #(
+    .COPIES(RESET_COPIES)
+  ) u_dev_reset_sync (
     .clk      (dev_domain_clk),
     .rst_n_raw(dev_rst_n),
     .rst      (dev_rst)
@@ -107,18 +123,20 @@ module aegaeon_fcp
   logic sw_drain;
   logic sw_drained;
   logic sw_init_credit;
-  logic sw_in_reset;
+  logic [RESET_COPIES-1:0] sw_in_reset;
   logic dev_hold_flag;
   logic dev_ack;
   logic dev_ptr_clear;
   logic dev_drain;
   logic dev_drained;
   logic dev_init_credit;
-  logic dev_in_reset;
+  logic [RESET_COPIES-1:0] dev_in_reset;
 
-  reset_handshake u_sw_handshake (
+  reset_handshake #(
+    .COPIES(RESET_COPIES)
+  ) u_sw_handshake (
     .clk          (sw_domain_clk),
-    .rst          (sw_rst),
+    .rst          (sw_rst[REGISTERS_COPY]),
     .peer_hold_raw(dev_hold_flag),
     .peer_ack_raw (dev_ack),
     .hold_flag    (sw_hold_flag),
@@ -130,9 +148,11 @@ module aegaeon_fcp
     .in_reset     (sw_in_reset)
   );
 
-  reset_handshake u_dev_handshake (
+  reset_handshake #(
+    .COPIES(RESET_COPIES)
+  ) u_dev_handshake (
     .clk          (dev_domain_clk),
-    .rst          (dev_rst),
+    .rst          (dev_rst[REGISTERS_COPY]),
     .peer_hold_raw(sw_hold_flag),
     .peer_ack_raw (sw_ack),
     .hold_flag    (dev_hold_flag),
@@ -145,8 +165,8 @@ module aegaeon_fcp
   );
 
   // the link logic of a domain stays in reset until its handshake completes
-  logic sw_logic_rst;
-  logic dev_logic_rst;
+  logic [RESET_COPIES-1:0] sw_logic_rst;
+  logic [RESET_COPIES-1:0] dev_logic_rst;
 
   assign sw_logic_rst = sw_rst | sw_in_reset;
   assign dev_logic_rst = dev_rst | dev_in_reset;
@@ -195,19 +215,19 @@ module aegaeon_fcp
     .pready            (apb_pready),
     .pslverr           (apb_pslverr),
     .sw_clk            (sw_domain_clk),
-    .sw_rst            (sw_logic_rst),
+    .sw_rst            (sw_logic_rst[REGISTERS_COPY]),
     .dev_clk           (dev_domain_clk),
-    .dev_rst           (dev_logic_rst),
+    .dev_rst           (dev_logic_rst[REGISTERS_COPY]),
     .west_enable       (west_enable),
     .east_enable       (east_enable),
     .crd_threshold_west(crd_threshold_west),
     .crd_threshold_east(crd_threshold_east),
     .host_link_up      (host_link_up_sync),
     .west_retry        (west_retry),
-    .sw_in_reset       (sw_logic_rst),
+    .sw_in_reset       (sw_logic_rst[REGISTERS_COPY]),
     .dev_link_up       (dev_link_up_sync),
     .east_retry        (east_retry),
-    .dev_in_reset      (dev_logic_rst),
+    .dev_in_reset      (dev_logic_rst[REGISTERS_COPY]),
     .west_bad_flit     (west_bad_flit),
     .east_bad_flit     (east_bad_flit),
     .west_replay       (west_replay),
@@ -234,7 +254,7 @@ module aegaeon_fcp
 
   host_rx u_host_rx (
     .clk           (sw_domain_clk),
-    .rst           (sw_logic_rst),
+    .rst           (sw_logic_rst[LINK_COPY]),
     .link_up       (host_link_up_sync),
     .enable        (west_enable),
     .rx_valid      (host_rx_valid),
@@ -275,7 +295,7 @@ module aegaeon_fcp
 
   msg_unpack u_w2e_unpack (
     .clk           (sw_domain_clk),
-    .rst           (sw_logic_rst),
+    .rst           (sw_logic_rst[UNPACK_COPY]),
     .rx_slot_valid (w2e_rx_slot_valid),
     .rx_slot_format(w2e_rx_slot_format),
     .rx_slot_data  (w2e_rx_slot_data),
@@ -313,9 +333,9 @@ module aegaeon_fcp
 
   msg_queue u_w2e_queue (
     .wr_clk        (sw_domain_clk),
-    .wr_rst        (sw_logic_rst),
+    .wr_rst        (sw_logic_rst[QUEUE_WRITE_COPY]),
     .rd_clk        (dev_domain_clk),
-    .rd_rst        (dev_logic_rst),
+    .rd_rst        (dev_logic_rst[QUEUE_READ_COPY]),
     .hdr_wr_en     (w2e_hdr_wr_en),
     .hdr_wr_row    (w2e_hdr_wr_row),
     .hdr_wr_data   (w2e_hdr_wr_data),
@@ -358,7 +378,7 @@ module aegaeon_fcp
     .PACK_HEADS(PACK_HEADS)
   ) u_w2e_pack (
     .clk           (dev_domain_clk),
-    .rst           (dev_logic_rst),
+    .rst           (dev_logic_rst[PACK_COPY]),
     .hdr_rd_en     (w2e_hdr_rd_en),
     .hdr_rd_row    (w2e_hdr_rd_row),
     .hdr_rd_data   (w2e_hdr_rd_data),
@@ -394,7 +414,7 @@ module aegaeon_fcp
 
   dev_tx u_dev_tx (
     .clk           (dev_domain_clk),
-    .rst           (dev_logic_rst),
+    .rst           (dev_logic_rst[TRANSMIT_COPY]),
     .link_up       (dev_link_up_sync),
     .enable        (east_enable),
     .scan_en       (scan_en),
@@ -428,7 +448,7 @@ module aegaeon_fcp
 
   dev_rx u_dev_rx (
     .clk           (dev_domain_clk),
-    .rst           (dev_logic_rst),
+    .rst           (dev_logic_rst[LINK_COPY]),
     .link_up       (dev_link_up_sync),
     .enable        (east_enable),
     .rx_valid      (dev_rx_valid),
@@ -467,7 +487,7 @@ module aegaeon_fcp
 
   msg_unpack u_e2w_unpack (
     .clk           (dev_domain_clk),
-    .rst           (dev_logic_rst),
+    .rst           (dev_logic_rst[UNPACK_COPY]),
     .rx_slot_valid (e2w_rx_slot_valid),
     .rx_slot_format(e2w_rx_slot_format),
     .rx_slot_data  (e2w_rx_slot_data),
@@ -505,9 +525,9 @@ module aegaeon_fcp
 
   msg_queue u_e2w_queue (
     .wr_clk        (dev_domain_clk),
-    .wr_rst        (dev_logic_rst),
+    .wr_rst        (dev_logic_rst[QUEUE_WRITE_COPY]),
     .rd_clk        (sw_domain_clk),
-    .rd_rst        (sw_logic_rst),
+    .rd_rst        (sw_logic_rst[QUEUE_READ_COPY]),
     .hdr_wr_en     (e2w_hdr_wr_en),
     .hdr_wr_row    (e2w_hdr_wr_row),
     .hdr_wr_data   (e2w_hdr_wr_data),
@@ -548,7 +568,7 @@ module aegaeon_fcp
     .PACK_HEADS(PACK_HEADS)
   ) u_e2w_pack (
     .clk           (sw_domain_clk),
-    .rst           (sw_logic_rst),
+    .rst           (sw_logic_rst[PACK_COPY]),
     .hdr_rd_en     (e2w_hdr_rd_en),
     .hdr_rd_row    (e2w_hdr_rd_row),
     .hdr_rd_data   (e2w_hdr_rd_data),
@@ -574,7 +594,7 @@ module aegaeon_fcp
   // west transmit
   host_tx u_host_tx (
     .clk           (sw_domain_clk),
-    .rst           (sw_logic_rst),
+    .rst           (sw_logic_rst[TRANSMIT_COPY]),
     .link_up       (host_link_up_sync),
     .enable        (west_enable),
     .scan_en       (scan_en),

@@ -1,4 +1,6 @@
-module reset_handshake (
+module reset_handshake #(
+  parameter int COPIES = 1
+) (
   input  logic clk,
   input  logic rst,
   input  logic peer_hold_raw,
@@ -9,7 +11,7 @@ module reset_handshake (
   output logic drain,
   input  logic drained,
   output logic init_credit,
-  output logic in_reset
+  output logic [COPIES-1:0] in_reset
 );
   import fcp_pkg::*;
 
@@ -36,6 +38,7 @@ module reset_handshake (
 
   state_t state;
   logic holding;
+  logic leaving;
   logic clear_for_peer;
   logic [2:0] leave_count;
   logic [3:0] hold_age;
@@ -59,7 +62,6 @@ module reset_handshake (
   assign peer_ack = peer_seen[1];
 
   assign hold_flag = holding;
-  assign in_reset = holding;
 
   // In reset, the pointers are cleared in every cycle that the peer holds and
   // ack follows one cycle later. This gives ack a known value early in reset,
@@ -98,7 +100,7 @@ module reset_handshake (
               ptr_clear <= 1'b1;
               leave_count <= 3'd1;
             end
-          end else if (leave_count == 3'(LEAVE_WAIT + 1)) begin
+          end else if (leaving) begin
             holding <= 1'b0;
             init_credit <= 1'b1;
             leave_count <= '0;
@@ -148,6 +150,21 @@ module reset_handshake (
           state <= HOLD;
         end
       endcase
+    end
+  end
+
+  assign leaving = state == HOLD && leave_count == 3'(LEAVE_WAIT + 1);
+
+  // Copies of the hold flag give each group of units its own reset driver.
+  // Each follows holding exactly, and synthesis must be kept from merging them.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : hold_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_reset[copy] <= 1'b1;
+      end else if (leaving) begin
+        in_reset[copy] <= 1'b0;
+      end
     end
   end
 
