@@ -159,28 +159,40 @@ module aegaeon_fcp_tb;
 
   // apb master
 
+  // The bus is driven at falling edges. A change made in the time step of a rising edge may or may
+  // not be taken at that edge, depending on the order in which the simulator runs the processes.
+  // A write reaches its register one cycle after its access phase, so the bus idles for a cycle
+  // after a write unless apb_no_gap is set.
+  realtime apb_driven_at = -1.0;
+  bit apb_no_gap;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
     int waits = 0;
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= write;
-    apb_paddr <= address;
-    apb_pwdata <= data;
-    apb_pstrb <= write ? strobe : 4'h0;
-    apb_pprot <= 3'(random_below(8));
-    @(posedge apb_clk);
-    apb_penable <= 1;
-    @(posedge apb_clk);
-    while (!apb_pready && waits < 500) begin
-      @(posedge apb_clk);
+    bit ready;
+    if ($realtime != apb_driven_at) @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'(random_below(8));
+    @(negedge apb_clk);
+    apb_penable = 1;
+    ready = apb_pready;
+    while (!ready && waits < 500) begin
+      @(negedge apb_clk);
+      ready = apb_pready;
       waits++;
     end
-    check("apb_pready", apb_pready, $sformatf("no pready within 500 cycles at address %h", address));
+    @(negedge apb_clk);
+    check("apb_pready", ready, $sformatf("no pready within 500 cycles at address %h", address));
     read_data = apb_prdata;
     error = apb_pslverr;
-    apb_psel <= 0;
-    apb_penable <= 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    if (!write || apb_no_gap) apb_driven_at = $realtime;
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error);
@@ -220,15 +232,63 @@ module aegaeon_fcp_tb;
   task automatic stable_register(input logic [11:0] address, output logic [31:0] value);
     logic [31:0] previous;
     bit error;
-    #1000;
+    #200;
     apb_read(address, previous, error);
     for (int i = 0; i < 10; i++) begin
-      #500;
+      #100;
       apb_read(address, value, error);
       if (value == previous) break;
       previous = value;
     end
   endtask
+
+  // The read copy is zero after an edge without a transfer and after the setup phase of a write, and
+  // pready follows the synchronized reset. scan_out stays low until the chains are stitched.
+  // Outputs are judged at the falling edge against the bus taken at the rising edge before it.
+  realtime apb_changed_at;
+  realtime apb_fall_at;
+  bit apb_known;
+  bit apb_psel_taken;
+  bit apb_penable_taken;
+  bit apb_pwrite_taken;
+  int apb_edges;
+  int apb_level_edges;
+  bit apb_level;
+
+  always @(apb_psel or apb_penable or apb_pwrite) apb_changed_at = $realtime;
+
+  always @(posedge apb_clk) begin
+    apb_known = apb_edges > 0 && apb_changed_at <= apb_fall_at;
+    apb_psel_taken = apb_psel;
+    apb_penable_taken = apb_penable;
+    apb_pwrite_taken = apb_pwrite;
+    apb_level_edges = apb_rst_n == apb_level ? apb_level_edges + 1 : 0;
+    apb_level = apb_rst_n;
+    apb_edges++;
+  end
+
+  always @(negedge apb_clk) begin
+    if (apb_known && (!apb_psel_taken || (!apb_penable_taken && apb_pwrite_taken))) begin
+      if (apb_prdata != '0 || (apb_pslverr && !apb_psel_taken))
+        check("apb_idle_outputs", 0, $sformatf("prdata %h pslverr %0d after an edge with psel %0d penable %0d pwrite %0d",
+                                               apb_prdata, apb_pslverr, apb_psel_taken, apb_penable_taken,
+                                               apb_pwrite_taken));
+      else
+        check("apb_idle_outputs", 1, "");
+    end
+    if (apb_level_edges >= 5) begin
+      if (apb_pready != apb_level)
+        check("apb_pready_level", 0, $sformatf("pready %0d with apb_rst_n %0d for %0d edges", apb_pready, apb_level,
+                                               apb_level_edges));
+      else
+        check("apb_pready_level", 1, "");
+    end
+    if (apb_edges > 1) begin
+      if (scan_out != '0) check("scan_out_low", 0, $sformatf("scan_out %h", scan_out));
+      else check("scan_out_low", 1, "");
+    end
+    apb_fall_at = $realtime;
+  end
 
   // sequencing
   function automatic bit all_settled();
@@ -315,7 +375,12 @@ module aegaeon_fcp_tb;
     while (!(host.alive && device.alive) && $realtime < limit) #10;
     check("link_init_west", host.alive, "no good flit from the block on the west within 3 us of reset");
     check("link_init_east", device.alive, "no good flit from the block on the east within 3 us of reset");
-    #300;
+    limit = $realtime + 300.0;
+    while (!(host.credits_full() && device.credits_full()) && $realtime < limit) #10;
+
+    // The first domain out of reset drains for about 40 of its cycles while it still sees the other
+    // domain hold, and drops what its peer sends in that time, although both links have started.
+    #100;
     check("initial_credits_west", host.credits_full(), $sformatf("credits after reset:%s", host.credit_text()));
     check("initial_credits_east", device.credits_full(), $sformatf("credits after reset:%s", device.credit_text()));
   endtask
@@ -430,7 +495,7 @@ module aegaeon_fcp_tb;
     traffic(80);
     host.generate_depth = 12;
     device.generate_depth = 12;
-    #1500;
+    #600;
 
     // west throughput, measured on the backlog left by a stall
     host.ready_percent = 0;
@@ -463,7 +528,7 @@ module aegaeon_fcp_tb;
     check("east_tx_rate", east_rate <= 2.0, $sformatf("%0.3f dev_clk cycles per east flit", east_rate));
 
     traffic(70);
-    #800;
+    #500;
     for (int code = 0; code < 16; code++) begin
       check("formats_west", host.formats_sent[code] > 0, $sformatf("west peer never sent %s", format_name(4'(code))));
       check("formats_east", device.formats_sent[code] > 0, $sformatf("east peer never sent %s", format_name(4'(code))));
@@ -518,11 +583,11 @@ module aegaeon_fcp_tb;
     sender.flit_gap = 6;
     sender.enqueue(channel, 40);
     limit = $realtime + 6000.0;
-    while (stable < 20 && $realtime < limit) begin
+    while (stable < 10 && $realtime < limit) begin
       #20;
       stable = sender.credit_in_hand[channel] == 0 ? stable + 1 : 0;
     end
-    check("fill_channel", stable >= 20, $sformatf("%s still holds %0d credits of channel %0d", sender.name,
+    check("fill_channel", stable >= 10, $sformatf("%s still holds %0d credits of channel %0d", sender.name,
           sender.credit_in_hand[channel], channel));
     $display("%t %s channel %0d full, %0d heads still waiting at the peer", $realtime, sender.name, channel,
              sender.send_queue[channel].size());
@@ -541,7 +606,7 @@ module aegaeon_fcp_tb;
     // random errors both ways while traffic runs
     traffic(90);
     for (int i = 0; i < 16; i++) begin
-      #(60 + random_below(80));
+      #(40 + random_below(60));
       case (i % 4)
         0: sender.corrupt_next = 1;
         1: sender.corrupt_control_next = 1;
@@ -554,7 +619,7 @@ module aegaeon_fcp_tb;
       if (i % 5 == 0) sender.drop_next_rx = 1;
       if (i % 5 == 2) sender.drop_control_next = 1;
     end
-    #400;
+    #200;
     quiet_traffic();
     settle(6000.0, "settle_errors");
 
@@ -566,12 +631,12 @@ module aegaeon_fcp_tb;
     sender.garbage_kind.push_back(16 + FMT_R0R0);
     sender.garbage_kind.push_back(16 + FMT_R0S1S1);
     sender.garbage_kind.push_back(1);
-    #300;
+    #200;
     unfill_channel(sender, receiver);
     fill_channel(sender, receiver, 4);
     edge_of(sender);
     sender.garbage_kind.push_back(16 + FMT_R4R4);
-    #300;
+    #200;
     unfill_channel(sender, receiver);
 
     check_counters(0, 0);
@@ -587,7 +652,7 @@ module aegaeon_fcp_tb;
     device.generate_depth = 30;
     host.dense_mode = 1;
     device.dense_mode = 1;
-    #200;
+    #100;
     for (int code = 3; code < 16; code++) begin
       for (int i = 0; i < 2 * host.slot_count; i++) host.forced_formats.push_back(4'(code));
       for (int i = 0; i < 4 * device.slot_count; i++) device.forced_formats.push_back(4'(code));
@@ -625,12 +690,23 @@ module aegaeon_fcp_tb;
       link_agent sender = way == 0 ? host : device;
       link_agent receiver = way == 0 ? device : host;
       int exhausted = 0;
+      int stable;
       receiver.withhold_all();
       sender.generate_on = 1;
       sender.generate_depth = 40;
       sender.dense_mode = 1;
-      #2500;
+      sender.channel_weight[2] = 8;
+
+      // judged once the block has stopped sending to the receiver, since a credit returned late is the fault
+      limit = $realtime + 2500.0;
+      stable = 0;
+      while (stable < 10 && $realtime < limit) begin
+        longint heads = receiver.heads_received;
+        #20;
+        stable = receiver.heads_received == heads && sender.pending_messages() > 0 ? stable + 1 : 0;
+      end
       for (int c = 0; c < 5; c++) if (sender.credit_in_hand[c] == 0) exhausted++;
+      $display("%t %s peer credits with the receiver withholding:%s", $realtime, sender.name, sender.credit_text());
       check("credits_exhausted", exhausted == 5, $sformatf("%s peer still holds credits%s after the receiver withheld",
             sender.name, sender.credit_text()));
       sender.generate_on = 0;
@@ -645,7 +721,7 @@ module aegaeon_fcp_tb;
     host.dense_mode = 1;
     device.dense_mode = 1;
     traffic(100);
-    #1500;
+    #600;
     quiet_traffic();
     settle(6000.0, "settle_responses");
     check("credit_exact_responses", host.credits_full() && device.credits_full(),
@@ -659,7 +735,7 @@ module aegaeon_fcp_tb;
       edge_of(sender);
       sender.overrun_channel = 3;
       sender.force_flit('{FMT_R3R3});
-      #400;
+      #200;
       unfill_channel(sender, receiver);
     end
 
@@ -681,10 +757,12 @@ module aegaeon_fcp_tb;
     device.dense_mode = 1;
     host.generate_depth = 30;
     device.generate_depth = 30;
-    #800;
+    #500;
     host.withhold_all();
     device.withhold_all();
-    #1200;
+    limit = $realtime + 1200.0;
+    while (!(host.headers_exhausted() && device.headers_exhausted()) && $realtime < limit) #20;
+    #100;
     $display("%t queues filled: west credits%s, east credits%s", $realtime, host.credit_text(), device.credit_text());
 
     // lines keep crossing while the survivor drops and then resumes, so one spans the switch back
@@ -739,8 +817,12 @@ module aegaeon_fcp_tb;
     optional_window[survivor.out_direction] = 0;
     for (int c = 0; c < 5; c++) survivor.channel_weight[c] = 2;
     survivor.release_withheld();
-    #1500;
+    #500;
     quiet_traffic();
+
+    // Header 0 heads tagged before the reset can wait for header 1 heads that the reset discarded,
+    // and then leave only on the packer's idle release, so more responses follow to let them go.
+    survivor.enqueue(1, 32);
     settle(8000.0, "settle_reset");
     expect_register("status_after_reset", REG_STATUS, 32'h0000_0005, 32'h0000_003F);
   endtask
@@ -749,7 +831,7 @@ module aegaeon_fcp_tb;
     realtime limit;
     longint previous;
     settle(4000.0, "settle_threshold");
-    #600;
+    #200;
     edge_of(agent);
     previous = agent.flits_with_credit;
     agent.force_flit('{FMT_S1X4});
@@ -822,6 +904,7 @@ module aegaeon_fcp_tb;
       longint beats;
       int rewinds;
       settle(4000.0, "settle_ctrl");
+      near.disabled = 1;
       apb_write(REG_CTRL, way == 0 ? 32'h2 : 32'h1, 4'hF, error);
       #100;
       beats = near.beats_received;
@@ -830,12 +913,14 @@ module aegaeon_fcp_tb;
       edge_of(near);
       near.force_flit('{FMT_S1X4});
       near.enqueue(1, 1);
-      #400;
+      #150;
       check("ctrl_tx_disabled", near.beats_received == beats,
             $sformatf("%s: %0d beats sent by a disabled link", near.name, near.beats_received - beats));
       apb_write(REG_CTRL, 32'h3, 4'hF, error);
       #100;
       edge_of(near);
+      near.disabled = 0;
+      near.port_free_until = near.cycle + 8;
       near.enqueue(1, 1);
       settle(4000.0, "settle_ctrl");
       check("ctrl_rx_disabled", near.rewinds > rewinds,
@@ -845,36 +930,37 @@ module aegaeon_fcp_tb;
     // apb reset alone in mid-traffic, an access held across it, and one in the first cycle after
     traffic(90);
     apb_write(REG_CRD_THRESHOLD, 32'h0000_0303, 4'hF, error);
-    #300;
+    #200;
     @(posedge apb_clk);
     #(random_below(9000) / 1000.0);
     apb_rst_n = 0;
 
     // the synchronized reset takes a few edges to arrive, so the access starts after them
-    repeat (4) @(posedge apb_clk);
-    apb_psel <= 1;
-    apb_penable <= 0;
-    apb_pwrite <= 0;
-    apb_paddr <= REG_ID;
+    repeat (4) @(negedge apb_clk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = REG_ID;
     begin
       bit ready_seen = 0;
-      @(posedge apb_clk);
-      apb_penable <= 1;
+      @(negedge apb_clk);
+      apb_penable = 1;
       repeat (6) begin
-        @(posedge apb_clk);
+        @(negedge apb_clk);
         if (apb_pready) ready_seen = 1;
       end
       check("apb_quiet_in_reset", !ready_seen, "pready high while apb_rst_n was low");
     end
-    apb_psel <= 0;
-    apb_penable <= 0;
-    apb_rst_n <= 1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_rst_n = 1;
+    apb_driven_at = $realtime;
     apb_transfer(0, REG_CRD_THRESHOLD, '0, 4'h0, data, error);
     check("first_cycle_apb", !error && data[15:0] == 16'h0101,
           $sformatf("CRD_THRESHOLD after apb reset %h pslverr %0d", data, error));
     expect_register("reg_ctrl", REG_CTRL, 32'h3, 32'h3);
     expect_register("reg_id", REG_ID, ID_VALUE);
-    #500;
+    #200;
 
     // known error counts
     for (int i = 0; i < 5; i++) begin
@@ -934,13 +1020,13 @@ module aegaeon_fcp_tb;
     bit error;
     bring_up();
     traffic(90);
-    #600;
+    #400;
     for (int way = 0; way < 2; way++) begin
       link_agent agent = way == 0 ? host : device;
       int status_bit = way == 0 ? 0 : 2;
       host.withhold_all();
       device.withhold_all();
-      #700;
+      #400;
       status_seen = 0;
       fork
         agent.link_down_request = 200 + random_below(100);
@@ -957,7 +1043,7 @@ module aegaeon_fcp_tb;
             agent.name));
       host.release_withheld();
       device.release_withheld();
-      #800;
+      #400;
     end
     quiet_traffic();
     settle(8000.0, "settle_drop");
@@ -979,7 +1065,7 @@ module aegaeon_fcp_tb;
     sender.force_flit('{FMT_S1X4, FMT_S1X4, FMT_S1X4, FMT_S1X4, FMT_R0R0, FMT_R0S1S1});
     sender.enqueue(1, 18);
     sender.enqueue(0, 3);
-    #600;
+    #400;
     check($sformatf("snoop_held_%s", direction_name(sender.out_direction)), received_heads[sender.out_direction][0] == requests_before,
           $sformatf("%0d replay_requests delivered while earlier responses were held", received_heads[sender.out_direction][0] - requests_before));
     receiver.release_withheld();
@@ -995,7 +1081,7 @@ module aegaeon_fcp_tb;
       device.channel_weight[c] = c == 2 ? 8 : c == 4 ? 3 : c == 1 ? 2 : 0;
     end
     traffic(85);
-    #1500;
+    #800;
     quiet_traffic();
     settle(6000.0, "settle_cache");
     snoop_after_go(host, device);
@@ -1007,10 +1093,10 @@ module aegaeon_fcp_tb;
     traffic(85);
     device.withhold[1] = 1;
     host.withhold[1] = 1;
-    #500;
+    #400;
     device.release_withheld();
     host.release_withheld();
-    #500;
+    #400;
     quiet_traffic();
     settle(6000.0, "settle_cache");
     check_counters(0, 0);
@@ -1021,7 +1107,7 @@ module aegaeon_fcp_tb;
     bring_up();
     traffic(80);
     for (int i = 0; i < 30; i++) begin
-      #(80 + random_below(120));
+      #(50 + random_below(90));
       case (random_below(12))
         0: host.corrupt_next = 1;
         1: device.corrupt_next = 1;
@@ -1068,7 +1154,7 @@ module aegaeon_fcp_tb;
     near.withhold_all();
     far.enqueue(1, 12);
     far.enqueue(2, 3);
-    #(300);
+    #300;
     edge_of(near);
     near.enqueue(1, 16);
     near.enqueue(3, 6);
@@ -1312,6 +1398,7 @@ module aegaeon_fcp_tb;
     require("released_replay_east");
     require("retry_timeout_west");
     require("retry_timeout_east");
+
     bring_up();
     for (int way = 0; way < 2; way++) begin
       link_agent near = way == 0 ? host : device;

@@ -163,6 +163,18 @@ package link_agent_pkg;
     flit_t accepted_flits [int];
     longint last_new_cycle;
 
+    // the block's transmit port at the previous edge
+    bit port_seen;
+    bit port_valid;
+    bit port_sof;
+    logic [271:0] port_data;
+    bit port_ready;
+    bit disabled;
+    longint port_free_until;
+    string port_hold_name;
+    string port_idle_name;
+    string port_reset_name;
+
     // beats on their way to the block
     bit wire_valid [$];
     bit wire_sof [$];
@@ -181,6 +193,9 @@ package link_agent_pkg;
       out_direction = side == EAST ? E2W : W2E;
       in_direction = side == EAST ? W2E : E2W;
       name = side == EAST ? "east" : "west";
+      port_hold_name = $sformatf("port_hold_%s", name);
+      port_idle_name = $sformatf("port_idle_%s", name);
+      port_reset_name = $sformatf("port_reset_%s", name);
     endfunction
 
     function int seq_diff(input int a, input int b);
@@ -888,10 +903,43 @@ package link_agent_pkg;
       end
     endfunction
 
+    // A beat offered and not taken must stay, and an idle port keeps its last beat. While the link is
+    // down or disabled the block may load the next beat with valid low, so those cycles are not judged.
+    function void watch_port(input bit valid, input bit sof, input logic [271:0] data, input bit ready);
+      bit judged = port_seen && link_up && link_down_count == 0 && !disabled && cycle > port_free_until;
+      if (hold) begin
+        if (cycle >= hold_check_from) begin
+          if (valid || sof || data != '0)
+            check(port_reset_name, 0, $sformatf("%s: valid %0d sof %0d data %h while the domain was in reset", name,
+                                                valid, sof, data[63:0]));
+          else
+            check(port_reset_name, 1, "");
+        end
+      end else if (judged && port_valid && !port_ready) begin
+        if (!valid || sof != port_sof || data != port_data)
+          check(port_hold_name, 0, $sformatf("%s: beat offered without ready changed to valid %0d sof %0d data %h...",
+                                             name, valid, sof, data[63:0]));
+        else
+          check(port_hold_name, 1, "");
+      end else if (judged && !valid) begin
+        if (sof != port_sof || data != port_data)
+          check(port_idle_name, 0, $sformatf("%s: idle port changed from sof %0d data %h... to sof %0d data %h...",
+                                             name, port_sof, port_data[63:0], sof, data[63:0]));
+        else
+          check(port_idle_name, 1, "");
+      end
+      port_seen = !hold || cycle >= hold_check_from;
+      port_valid = valid;
+      port_sof = sof;
+      port_data = data;
+      port_ready = ready;
+    endfunction
+
     // one clock edge, with inputs sampled at this edge
     function void step(input bit recv_valid, input bit recv_sof, input logic [271:0] recv_data,
                        input bit recv_ready);
       cycle++;
+      watch_port(recv_valid, recv_sof, recv_data, recv_ready);
 
       if (mark_sample) begin
         mark_time = $realtime;
@@ -945,6 +993,7 @@ package link_agent_pkg;
         link_down_count--;
         if (link_down_count == 0) begin
           link_up = 1;
+          port_free_until = cycle + 8;
           resume_wait = resume_delay;
           if (resume_wait == 0) begin
             replay_request();
@@ -1014,6 +1063,11 @@ package link_agent_pkg;
       int count = owed_channel.size();
       for (int c = 0; c < 5; c++) count += send_queue[c].size();
       return count;
+    endfunction
+
+    function bit headers_exhausted();
+      for (int c = 0; c < 5; c++) if (credit_in_hand[c] != 0) return 0;
+      return 1;
     endfunction
 
     function bit credits_full();
