@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include model/Makefile.model
 include checks/checks.mk
+include checks/scan_shift/scan_shift.mk
 
 test: bench
 

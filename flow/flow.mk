@@ -82,6 +82,13 @@ $(FLOW_HASH)/6_dpl: $(FLOW_BUILD)/5_gpl.odb flow/detail_place.tcl flow/load.tcl 
 $(FLOW_BUILD)/6_dpl.odb: $(FLOW_HASH)/6_dpl
 	$(call run,6_dpl,$(OPENROAD) flow/detail_place.tcl)
 
+# scan chains
+$(FLOW_HASH)/6_stitch: $(FLOW_BUILD)/6_dpl.odb flow/scan_stitch.py $(DESIGN_JSON) $(SYNTH_FILES) FORCE
+	$(stamp)
+$(FLOW_BUILD)/6_stitch.odb: $(FLOW_HASH)/6_stitch
+	$(call run,6_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_BUILD)/6_dpl.odb $@ $(FLOW_REPORTS)/scan_stitch.txt)
+$(FLOW_REPORTS)/scan_stitch.txt: $(FLOW_BUILD)/6_stitch.odb
+
 # checks and timing of each mode
 define mode_rules
 $(FLOW_HASH)/ci_$(1): $(FLOW_BUILD)/5_gpl.odb constraints/$(1).sdc flow/ci_checks.tcl flow/load.tcl $(FLOW_SETTINGS) FORCE
