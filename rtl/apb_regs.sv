@@ -57,6 +57,9 @@ module apb_regs
   logic [1:0]  ctrl;
   logic [7:0]  threshold_west;
   logic [7:0]  threshold_east;
+  logic [1:0]  ctrl_next;
+  logic [7:0]  threshold_west_next;
+  logic [7:0]  threshold_east_next;
   logic [2:0]  west_status;
   logic [2:0]  east_status;
 
@@ -81,10 +84,10 @@ module apb_regs
     read_value    = 32'd0;
     case (paddr)
       ADDR_ID:            read_value = ID_VALUE;
-      ADDR_CTRL:          read_value = {30'd0, ctrl};
+      ADDR_CTRL:          read_value = {30'd0, ctrl_next};
       ADDR_STATUS:        read_value = {26'd0, east_status[2], west_status[2], east_status[1],
                                         east_status[0], west_status[1], west_status[0]};
-      ADDR_CRD_THRESHOLD: read_value = {16'd0, threshold_east, threshold_west};
+      ADDR_CRD_THRESHOLD: read_value = {16'd0, threshold_east_next, threshold_west_next};
       ADDR_WEST_CRC_ERR,
       ADDR_EAST_CRC_ERR,
       ADDR_WEST_REPLAY,
@@ -163,21 +166,34 @@ module apb_regs
   assign write_now = bus_select & bus_enable & bus_write;
 
   // rw registers
+  // A read whose setup phase follows a write at once is taken in the cycle
+  // that the write lands, so the read decode sees the values after the write.
+  always_comb begin
+    ctrl_next           = ctrl;
+    threshold_west_next = threshold_west;
+    threshold_east_next = threshold_east;
+    if (write_now) begin
+      if (bus_addr == ADDR_CTRL && bus_strb[0]) begin
+        ctrl_next = bus_wdata[1:0];
+      end
+      if (bus_addr == ADDR_CRD_THRESHOLD && bus_strb[0]) begin
+        threshold_west_next = bus_wdata[7:0];
+      end
+      if (bus_addr == ADDR_CRD_THRESHOLD && bus_strb[1]) begin
+        threshold_east_next = bus_wdata[15:8];
+      end
+    end
+  end
+
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
       ctrl           <= 2'b11;
       threshold_west <= 8'd1;
       threshold_east <= 8'd1;
-    end else if (write_now) begin
-      if (bus_addr == ADDR_CTRL && bus_strb[0]) begin
-        ctrl <= bus_wdata[1:0];
-      end
-      if (bus_addr == ADDR_CRD_THRESHOLD && bus_strb[0]) begin
-        threshold_west <= bus_wdata[7:0];
-      end
-      if (bus_addr == ADDR_CRD_THRESHOLD && bus_strb[1]) begin
-        threshold_east <= bus_wdata[15:8];
-      end
+    end else begin
+      ctrl           <= ctrl_next;
+      threshold_west <= threshold_west_next;
+      threshold_east <= threshold_east_next;
     end
   end
 
