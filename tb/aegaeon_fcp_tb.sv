@@ -394,6 +394,21 @@ module aegaeon_fcp_tb;
     poll_register("east_crd_err_count", REG_EAST_CRD_ERR, east_credit_errors);
   endtask
 
+  // a write clears each counter, which shows once the copy has been refreshed
+  task automatic clear_counters();
+    logic [11:0] counters [6] = '{REG_WEST_CRC_ERR, REG_EAST_CRC_ERR, REG_WEST_REPLAY, REG_EAST_REPLAY,
+                                 REG_WEST_CRD_ERR, REG_EAST_CRD_ERR};
+    logic [31:0] data;
+    bit error;
+    foreach (counters[i]) apb_write(counters[i], 32'h0, 4'hF, error);
+    #250;
+    foreach (counters[i]) begin
+      apb_read(counters[i], data, error);
+      check("counter_clear", !error && data == 0, $sformatf("register %h reads %h (pslverr %0d) after a clear",
+            counters[i], data, error));
+    end
+  endtask
+
   task automatic finish_run();
     quiet_traffic();
     host.release_withheld();
@@ -614,7 +629,7 @@ module aegaeon_fcp_tb;
           receiver.drop_next_rx = 1;
           receiver.corrupt_control_next = 1;
         end
-        default: sender.garbage_kind.push_back(sender.side == EAST && i % 8 == 7 ? 2 : 1);
+        default: sender.garbage_kind.push_back(i % 8 == 3 ? 3 : sender.side == EAST ? 2 : 1);
       endcase
       if (i % 5 == 0) sender.drop_next_rx = 1;
       if (i % 5 == 2) sender.drop_control_next = 1;
@@ -640,6 +655,7 @@ module aegaeon_fcp_tb;
     unfill_channel(sender, receiver);
 
     check_counters(0, 0);
+    clear_counters();
   endtask
 
   task automatic test_credits();
@@ -740,6 +756,7 @@ module aegaeon_fcp_tb;
     end
 
     check_counters(1, 1);
+    clear_counters();
   endtask
 
   // a reset of one link domain alone, in mid-traffic with full queues
@@ -792,13 +809,21 @@ module aegaeon_fcp_tb;
       begin
         logic [31:0] data;
         bit error;
-        realtime stop = $realtime + 280.0;
+        realtime stop = $realtime + 220.0;
         #100;
         while ($realtime < stop) begin
           apb_read(REG_STATUS, data, error);
           if (!error && data[status_bit]) status_seen = 1;
           apb_read(counter, data, error);
           if (error) slverr_seen = 1;
+        end
+
+        // only the counters of the domain in reset answer with pslverr
+        for (int i = 0; i < 6; i++) begin
+          logic [11:0] address = REG_WEST_CRC_ERR + 12'(4 * i);
+          apb_read(address, data, error);
+          check("slverr_by_domain", error == (i % 2 == (victim.side == EAST ? 1 : 0)),
+                $sformatf("counter %h gave pslverr %0d while the %s domain was in reset", address, error, victim.name));
         end
         // the access in the first cycle after the reset ends
         if (victim.side == WEST) wait (sw_rst_n);
@@ -819,10 +844,51 @@ module aegaeon_fcp_tb;
     survivor.release_withheld();
     #500;
     quiet_traffic();
+    settle(8000.0, "settle_reset");
+    expect_register("status_after_reset", REG_STATUS, 32'h0000_0005, 32'h0000_003F);
+    overlapping_resets(victim, survivor);
+  endtask
 
-    // Header 0 heads tagged before the reset can wait for header 1 heads that the reset discarded,
-    // and then leave only on the packer's idle release, so more responses follow to let them go.
-    survivor.enqueue(1, 32);
+  task automatic set_reset(input link_agent agent, input bit level);
+    if (agent.side == WEST) sw_rst_n = level;
+    else dev_rst_n = level;
+  endtask
+
+  // the other domain enters reset while the first is still in its handshake after release
+  task automatic overlapping_resets(input link_agent first, input link_agent second);
+    realtime limit;
+    traffic(90);
+    #300;
+    score_mark_optional();
+    optional_window[W2E] = 1;
+    optional_window[E2W] = 1;
+    set_reset(first, 0);
+    first.enter_hold();
+    #200;
+    edge_of(first);
+    first.release_request = 1;
+    first.release_probe = 1;
+    if (first.side == WEST) @(posedge sw_clk);
+    else @(posedge dev_clk);
+    set_reset(first, 1);
+    repeat (8) edge_of(first);
+    set_reset(second, 0);
+    second.enter_hold();
+    #200;
+    edge_of(second);
+    second.release_request = 1;
+    second.release_probe = 1;
+    if (second.side == WEST) @(posedge sw_clk);
+    else @(posedge dev_clk);
+    set_reset(second, 1);
+    limit = $realtime + 4000.0;
+    while (!(first.alive && second.alive) && $realtime < limit) #10;
+    check("link_restart", first.alive && second.alive, "links did not restart within 4 us of overlapping resets");
+    #150;
+    optional_window[W2E] = 0;
+    optional_window[E2W] = 0;
+    #300;
+    quiet_traffic();
     settle(8000.0, "settle_reset");
     expect_register("status_after_reset", REG_STATUS, 32'h0000_0005, 32'h0000_003F);
   endtask
@@ -880,6 +946,12 @@ module aegaeon_fcp_tb;
     expect_register("reg_strobe", REG_CRD_THRESHOLD, 32'h0A09, 32'hFFFF);
     apb_write(REG_CTRL, 32'h0, 4'h0, error);
     expect_register("reg_strobe", REG_CTRL, 32'h3, 32'h3);
+
+    // a read in the transfer straight after a write
+    apb_no_gap = 1;
+    apb_write(REG_CRD_THRESHOLD, 32'h0000_0606, 4'hF, error);
+    apb_no_gap = 0;
+    expect_register("reg_write_then_read", REG_CRD_THRESHOLD, 32'h0606, 32'hFFFF);
 
     // a single freed head waits for the ack timer above threshold 1, and no longer than the timer and one flit
     apb_write(REG_CRD_THRESHOLD, 32'h0000_0808, 4'hF, error);

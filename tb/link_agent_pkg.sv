@@ -113,6 +113,7 @@ package link_agent_pkg;
     // transmit beat engine
     logic [2047:0] tx_bits;
     int tx_beat = -1;
+    int tx_end;
     int tx_gap;
     bit mark_pending;
     bit mark_sample;
@@ -477,6 +478,7 @@ package link_agent_pkg;
       last_flit_cycle = cycle;
       force_control = 0;
       tx_beat = 0;
+      tx_end = beats;
       if (flit.kind == KIND_PROTOCOL) begin
         if (trace_on) $display("%t %s sends seq %0d ack %0d nak %0d rtg %0d crd %h%s%s", $realtime, name, flit.seq,
                                flit.ack, flit.nak, flit.rtg, flit.credit,
@@ -509,7 +511,7 @@ package link_agent_pkg;
     endfunction
 
     // flits outside the sequence, by kind (0 bad crc, 1 illegal type, 2 wrong protocol id,
-    // 16 + code bad crc with every slot in that format)
+    // 3 cut short by the next sof, 16 + code bad crc with every slot in that format)
     function void launch_garbage(input int kind);
       flit_t flit = '0;
       logic [3:0] code = kind >= 16 ? 4'(kind - 16) : FMT_R0R0;
@@ -537,6 +539,7 @@ package link_agent_pkg;
       garbage_pending = 1;
       tx_lost = 0;
       tx_beat = 0;
+      tx_end = kind == 3 ? 1 + random_below(beats - 1) : beats;
     endfunction
 
     function bit control_needed();
@@ -1018,7 +1021,7 @@ package link_agent_pkg;
         out_sof = tx_beat == 0;
         out_data = side == EAST ? tx_bits[272*tx_beat +: 272] : {16'h0, tx_bits[256*tx_beat +: 256]};
         tx_beat++;
-        if (tx_beat == beats) begin
+        if (tx_beat == tx_end) begin
           tx_beat = -1;
           if (mark_pending) begin
             mark_pending = 0;
