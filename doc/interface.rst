@@ -466,7 +466,9 @@ queue and a line credit is in hand. It expects the same of each peer.
 The capacity of a header channel is its number of queue entries, since an entry can hold as little as one
 head: 24 heads for headers 0, 1, 3 and 4, and 32 for header 2. Each data channel holds 32 lines. After a reset
 of the domain that writes a queue, the first flits returned to its peer carry credits equal to the capacity
-less the heads still stored, which after a reset is none. When an entry is freed, one credit is returned for
+less the heads still stored, which after a reset is none. While the other domain is still in reset, these
+first credits are withheld until it has left reset as well, so a peer is never given a credit for a message
+that would be dropped. When an entry is freed, one credit is returned for
 each head it held, and one line credit for each line freed. Returns are carried in the 8-bit fields of every
 transmitted protocol flit.
 

@@ -202,8 +202,11 @@ Resets
 
 Each domain has its own reset pin. A reset is asserted asynchronously into two flops and released through
 them, and two more flops without asynchronous reset follow, so that every synchronous reset and pointer hold
-in the domain comes from one flop and sees the assertion in the same cycle. The other registers use
-synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+in the domain sees the assertion in the same cycle. The other registers use synchronous reset, because ASAP7
+has no scan flop with an asynchronous reset. In each link domain the last flop and the handshake's hold flag
+are copied once for each group of units (register block, link receiver, unpacker, queue write side, queue
+read side, packer, link transmitter). The copies load on the same edge, so the release is unchanged, and no
+single flop has to reach every register of the domain within a cycle.
 
 The two link domains share the queues, so a reset of one must not clear a pointer that the other is reading.
 Each link domain has a reset handshake with four states.
@@ -224,7 +227,7 @@ Each link domain has a reset handshake with four states.
      - HOLD ends, or the other's hold flag drops
      - normal operation
    * - DRAIN
-     - in RUN, the other's hold flag is seen
+     - in RUN, the other's hold flag is seen, or HOLD ends while it is still up
      - the packer finishes the line whose head it has sent and stops reading, the unpacker drops what arrives
        and returns its credits, and the write side returns the credits of every discarded entry. It then
        clears its pointers and acknowledges.
@@ -236,7 +239,8 @@ The hold flag and acknowledge each cross through a two-flop synchronizer. Neithe
 the other's acknowledge, and a side acknowledges only after it has cleared its own pointers, so both sides
 start from zero. At power-up both sides are in HOLD with arbitrary pointers, and the handshake leaves both at
 zero whichever reset is released first. The link logic of a domain is held in reset while its handshake is
-in HOLD, so its ports accept nothing until the queues are ready.
+in HOLD, so its ports accept nothing until the queues are ready. A domain that leaves HOLD straight into DRAIN
+grants its link's first credits only when it reaches RUN, so the peer sends nothing that the drain would drop.
 
 A drop of ``host_link_up`` or ``dev_link_up`` is not a reset. The link layer pauses with all its state and
 resumes by replay, so a message whose line was split by the drop is completed after it.

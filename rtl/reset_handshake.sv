@@ -39,6 +39,7 @@ module reset_handshake #(
   state_t state;
   logic holding;
   logic leaving;
+  logic credit_owed;
   logic clear_for_peer;
   logic [2:0] leave_count;
   logic [3:0] hold_age;
@@ -72,6 +73,7 @@ module reset_handshake #(
       holding <= 1'b1;
       drain <= 1'b0;
       init_credit <= 1'b0;
+      credit_owed <= 1'b0;
       leave_count <= '0;
       hold_age <= '0;
       drain_count <= '0;
@@ -102,19 +104,21 @@ module reset_handshake #(
             end
           end else if (leaving) begin
             holding <= 1'b0;
-            init_credit <= 1'b1;
             leave_count <= '0;
             hold_age <= '0;
 
             // Go straight to drain while the peer still holds, because a
             // single cycle of run lets the units move pointers that the peer
-            // may still discard.
+            // may still discard. The first credits wait for run, so that the
+            // link grants none for messages that the drain would drop.
             if (peer_hold) begin
               state <= DRAIN;
               drain <= 1'b1;
               drain_count <= '0;
+              credit_owed <= 1'b1;
             end else begin
               state <= RUN;
+              init_credit <= 1'b1;
             end
           end else begin
             leave_count <= leave_count + 1'b1;
@@ -143,6 +147,8 @@ module reset_handshake #(
           if (!peer_hold) begin
             state <= RUN;
             drain <= 1'b0;
+            init_credit <= credit_owed;
+            credit_owed <= 1'b0;
           end
         end
 

@@ -377,10 +377,6 @@ module aegaeon_fcp_tb;
     check("link_init_east", device.alive, "no good flit from the block on the east within 3 us of reset");
     limit = $realtime + 300.0;
     while (!(host.credits_full() && device.credits_full()) && $realtime < limit) #10;
-
-    // The first domain out of reset drains for about 40 of its cycles while it still sees the other
-    // domain hold, and drops what its peer sends in that time, although both links have started.
-    #100;
     check("initial_credits_west", host.credits_full(), $sformatf("credits after reset:%s", host.credit_text()));
     check("initial_credits_east", device.credits_full(), $sformatf("credits after reset:%s", device.credit_text()));
   endtask
