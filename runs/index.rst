@@ -68,3 +68,27 @@ Hold, overflow and DRC are not measured before routing.
      - 219,879
      - 28,256 before repair
      - 04_repair
+   * - 5
+     - 122707c
+     - repair and detailed placement
+     - -513 / -1,296,797
+     - -524 / -934,793
+     - 4,159
+     - not run
+     - not run
+     - not run
+     - 219,621
+     - 41,756 with macros
+     - 05_packer_and_reset
+   * - 6
+     - a5cc336
+     - repair and detailed placement
+     - -290 / -1,095,302
+     - -324 / -260,962
+     - 4,184
+     - not run
+     - not run
+     - not run
+     - 207,029
+     - 41,330 with macros
+     - 05_packer_and_reset
