@@ -92,3 +92,15 @@ Hold, overflow and DRC are not measured before routing.
      - 207,029
      - 41,330 with macros
      - 05_packer_and_reset
+   * - 7
+     - a5cc336
+     - global placement, timing-driven with two reweights, stopped after 53 minutes
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not run
+     - not measured
+     - not measured
+     - 06_timing_driven_retry
