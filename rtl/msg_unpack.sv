@@ -35,14 +35,12 @@ module msg_unpack #(
   // slot registers
   logic [1:0] slot_valid;
   logic [1:0][127:0] slot_data;
-  logic [1:0][127:0] slot_data_late;
   logic flit_end;
   logic flit_good;
   logic draining;
   logic [1:0][4:0][4:0] hdr_seen;
   logic [1:0][5:0] dat_seen;
-  logic take;
-  logic [6:0][7:0] returned_credit;
+  logic [CREDIT_FIELDS-1:0][7:0] returned_credit;
 
   // parsing sees drain a cycle late, from its own register, while writes
   // and pointers follow it at once.
@@ -52,19 +50,17 @@ module msg_unpack #(
       flit_end <= 1'b0;
       flit_good <= 1'b0;
       draining <= 1'b0;
-      take <= 1'b0;
+      returned_credit <= '0;
     end else begin
       slot_valid <= rx_slot_valid;
       flit_end <= rx_flit_end;
       flit_good <= rx_flit_good;
       draining <= drain;
-      take <= crd_take;
+      returned_credit <= crd_take ? crd_ret : '0;
     end
     slot_data <= rx_slot_data;
-    slot_data_late <= slot_data;
     hdr_seen <= hdr_rptr;
     dat_seen <= dat_rptr;
-    returned_credit <= crd_ret;
   end
 
   // flit control
@@ -138,11 +134,13 @@ module msg_unpack #(
   end
 
   // the verdict only feeds registers, and each unit applies a roll back at
-  // the start of the next cycle.
+  // the start of the next cycle. every group of state has its own copy of
+  // the registered verdict to keep the fanout low, and keep stops synthesis
+  // from merging the copies again.
   logic flit_end_late;
   logic copy;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       crd_err <= 1'b0;
       commit_late <= 1'b0;
@@ -173,6 +171,19 @@ module msg_unpack #(
     logic [BALANCE_W-1:0] added;
     logic [BALANCE_W-1:0] room_next;
     logic [BALANCE_W-1:0] committed_next;
+    logic undo;
+    logic accepted;
+
+    // verdict copies for this field alone
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        undo <= 1'b0;
+        accepted <= 1'b0;
+      end else begin
+        undo <= rollback;
+        accepted <= commit;
+      end
+    end
 
     if (f < HDR_CHANNELS) begin : heads
       assign use_level = arrived_level[f];
@@ -182,13 +193,13 @@ module msg_unpack #(
       assign use_count = 4'(line_started[f - HDR_CHANNELS]);
     end
 
-    assign room = rollback_late ? committed : room_state;
-    assign short = rollback_late ? short_committed : short_state;
+    assign room = undo ? committed : room_state;
+    assign short = undo ? short_committed : short_state;
     assign field_over[f] = (use_level & short) != '0;
 
-    assign added = take ? BALANCE_W'(returned_credit[f]) : '0;
+    assign added = BALANCE_W'(returned_credit[f]);
     assign room_next = room - BALANCE_W'(use_count) + added;
-    assign committed_next = (commit_late ? room_state : committed) + added;
+    assign committed_next = (accepted ? room_state : committed) + added;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -212,20 +223,24 @@ module msg_unpack #(
   logic [7:0] responses_kept;
   logic [7:0] responses;
   logic [1:0][7:0] tag;
-  logic [1:0][7:0] tag_late;
   logic [1:0][127:0] request_data;
+  logic responses_undo;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      responses_undo <= 1'b0;
+    end else begin
+      responses_undo <= rollback;
+    end
+  end
 
   assign tag[0] = responses;
   assign tag[1] = responses + 8'(first_lane[CH_RSP]);
-  assign responses = rollback_late ? responses_kept : responses_state;
+  assign responses = responses_undo ? responses_kept : responses_state;
 
   // tag in bits 63:56 of each request head
-  always_ff @(posedge clk) begin
-    tag_late <= tag;
-  end
-
   for (genvar l = 0; l < 2; l++) begin : request_lane
-    assign request_data[l] = {tag_late[l], slot_data_late[l][119:64], tag_late[l], slot_data_late[l][55:0]};
+    assign request_data[l] = {tag[l], slot_data[l][119:64], tag[l], slot_data[l][55:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -254,7 +269,7 @@ module msg_unpack #(
     if (c == CH_REQ) begin : request
       assign heads_data = request_data;
     end else begin : other
-      assign heads_data = slot_data_late;
+      assign heads_data = slot_data;
     end
 
     msg_unpack_gather #(
@@ -263,7 +278,7 @@ module msg_unpack #(
       .clk(clk),
       .rst(rst),
       .clear(ptr_clear),
-      .drain(draining),
+      .drain(drain),
       .rx_slot_valid(rx_slot_valid),
       .rx_slot_format(rx_slot_format),
       .rx_slot_data(rx_slot_data),
@@ -286,7 +301,7 @@ module msg_unpack #(
 
   // write skid per bank
   logic [BANKS-1:0] written;
-  logic [BANKS-1:0][2:0] written_channel;
+  logic [BANKS-1:0][HDR_CHANNELS-1:0] written_source;
   logic [BANKS-1:0] written_kept;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
@@ -315,7 +330,7 @@ module msg_unpack #(
       .wr_en(hdr_wr_en[b]),
       .wr_data(hdr_wr_data[b]),
       .written(written[b]),
-      .written_channel(written_channel[b]),
+      .written_source(written_source[b]),
       .written_kept(written_kept[b])
     );
   end
@@ -328,6 +343,19 @@ module msg_unpack #(
   logic [BANKS-1:0][HDR_CHANNELS-1:0][5:0] channel_row;
 
   for (genvar b = 0; b < BANKS; b++) begin : hdr_pointer
+    logic undo;
+    logic accepted;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        undo <= 1'b0;
+        accepted <= 1'b0;
+      end else begin
+        undo <= rollback;
+        accepted <= commit;
+      end
+    end
+
     for (genvar c = 0; c < HDR_CHANNELS; c++) begin : channel
       localparam int MODULUS = channel_entries(c);
       localparam int ROWS = channel_rows(c);
@@ -340,7 +368,7 @@ module msg_unpack #(
       logic [4:0] plain_wrapped;
       logic [4:0] joined_wrapped;
 
-      assign mine = written[b] && written_channel[b] == 3'(c);
+      assign mine = written[b] && written_source[b][c];
       assign plain = 6'(base) + 6'(mine && written_kept[b]);
       assign joined = 6'(wrote) + 6'(mine);
       assign plain_wrapped = (plain >= 6'(MODULUS)) ? 5'(plain - 6'(MODULUS)) : 5'(plain);
@@ -350,7 +378,7 @@ module msg_unpack #(
       always_comb begin
         if (rst || drain) begin
           hdr_wptr[b][c] = base;
-        end else if (commit_late) begin
+        end else if (accepted) begin
           hdr_wptr[b][c] = joined_wrapped;
         end else begin
           hdr_wptr[b][c] = plain_wrapped;
@@ -365,7 +393,7 @@ module msg_unpack #(
           wrote <= base;
         end else begin
           base <= hdr_wptr[b][c];
-          wrote <= rollback_late ? plain_wrapped : joined_wrapped;
+          wrote <= undo ? plain_wrapped : joined_wrapped;
         end
       end
     end
@@ -379,9 +407,7 @@ module msg_unpack #(
     always_comb begin
       hdr_wr_row[b] = '0;
       for (int c = 0; c < HDR_CHANNELS; c++) begin
-        if (written_channel[b] == 3'(c)) begin
-          hdr_wr_row[b] = rows[c];
-        end
+        hdr_wr_row[b] = hdr_wr_row[b] | ({6{written_source[b][c]}} & rows[c]);
       end
     end
   end
@@ -392,7 +418,7 @@ module msg_unpack #(
   for (genvar b = 0; b < BANKS; b++) begin : hdr_heads
     logic narrow;
 
-    assign narrow = written_channel[b] == 3'(CH_RSP) || written_channel[b] == 3'(CH_DATA_HEAD);
+    assign narrow = written_source[b][CH_RSP] || written_source[b][CH_DATA_HEAD];
     assign written_heads[b] = 3'(hdr_wr_data[b][0]) + 3'(hdr_wr_data[b][64])
                             + (narrow ? 3'(hdr_wr_data[b][32]) + 3'(hdr_wr_data[b][96]) : 3'd0);
   end
@@ -412,7 +438,7 @@ module msg_unpack #(
       .clk(clk),
       .rst(rst),
       .clear(ptr_clear),
-      .drain(draining),
+      .drain(drain),
       .rx_slot_valid(rx_slot_valid),
       .rx_slot_format(rx_slot_format),
       .slot_data(slot_data),
@@ -560,7 +586,7 @@ module msg_unpack #(
     logic [BANKS-1:0][2:0] kept;
 
     for (genvar b = 0; b < BANKS; b++) begin : per_bank
-      assign mine[b] = written[b] && written_channel[b] == 3'(c);
+      assign mine[b] = written[b] && written_source[b][c];
       assign spec[b] = (mine[b] && !written_kept[b]) ? written_heads[b] : 3'd0;
       assign kept[b] = (mine[b] && written_kept[b]) ? written_heads[b] : 3'd0;
     end
@@ -601,6 +627,18 @@ module msg_unpack #(
     logic [COUNT_W-1:0] dumped;
     logic [PENDING_W-1:0] remaining;
     logic [PENDING_W-1:0] pending;
+    logic undo;
+    logic accepted;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        undo <= 1'b0;
+        accepted <= 1'b0;
+      end else begin
+        undo <= rollback;
+        accepted <= commit;
+      end
+    end
 
     // counts of the open flit
     // the counts of a flit end stay one cycle, until its verdict is
@@ -623,10 +661,10 @@ module msg_unpack #(
     end
 
     // covered by the pointers
-    assign covered_now = commit_late ? open_covered + COUNT_W'(covered_all[f]) : COUNT_W'(covered_kept[f]);
+    assign covered_now = accepted ? open_covered + COUNT_W'(covered_all[f]) : COUNT_W'(covered_kept[f]);
 
     always_ff @(posedge clk) begin
-      if (rst || drain || commit_late || rollback_late) begin
+      if (rst || drain || accepted || undo) begin
         open_covered <= '0;
       end else begin
         open_covered <= open_covered + COUNT_W'(covered_spec[f]);
@@ -640,7 +678,7 @@ module msg_unpack #(
 
     // outstanding heads
     // what is outstanding when drain is first seen goes back a cycle later.
-    assign entered = (commit_late && !drain) ? open_count : '0;
+    assign entered = (accepted && !drain) ? open_count : '0;
 
     always_ff @(posedge clk) begin
       if (rst || ptr_clear || (drain && draining)) begin
@@ -659,7 +697,7 @@ module msg_unpack #(
         dumped <= '0;
         pending <= '0;
       end else begin
-        returned <= commit_late ? (drain ? open_all : open_dropped) : '0;
+        returned <= accepted ? (drain ? open_all : open_dropped) : '0;
         dumped <= (drain && draining) ? outstanding : '0;
         pending <= remaining + PENDING_W'(returned) + PENDING_W'(dumped);
       end

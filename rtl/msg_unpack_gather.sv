@@ -84,14 +84,16 @@ module msg_unpack_gather #(
     return (pointer == 5'(MODULUS - 1)) ? 5'd0 : pointer + 5'd1;
   endfunction
 
-  // writer lead over the reader
-  function automatic logic [4:0] ahead(input logic [4:0] pointer, input logic [4:0] reader);
+  // writer lead over the reader below ROWS - 1 and below ROWS
+  // the lead is the difference modulo MODULUS, so a wrapped difference is
+  // compared against the limit less MODULUS instead of being corrected first.
+  function automatic logic [1:0] room_of(input logic [4:0] pointer, input logic [4:0] reader);
     logic [5:0] distance;
+    logic [1:0] below;
     distance = {1'b0, pointer} - {1'b0, reader};
-    if (distance[5]) begin
-      distance = distance + 6'(MODULUS);
-    end
-    return distance[4:0];
+    below[0] = distance[5] ? distance < 6'(64 + ROWS - MODULUS) : distance < 6'(ROWS);
+    below[1] = distance[5] ? distance < 6'(64 + ROWS - 1 - MODULUS) : distance < 6'(ROWS - 1);
+    return below;
   endfunction
 
   // sum of two one-hot counts
@@ -195,9 +197,21 @@ module msg_unpack_gather #(
   end
 
   logic [CANDIDATES-1:0] valid;
+  logic [CANDIDATES-1:0] usable;
+  logic draining;
+
+  // own copy of the drain flag, and the heads it lets through a cycle ahead
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+      usable <= '0;
+    end else begin
+      draining <= drain;
+      usable <= drain ? '0 : found;
+    end
+  end
+
   logic [8:1] count_level;
-  logic [KEPT:0] one_by_fill;
-  logic [KEPT:0] two_by_fill;
   logic [KEPT:0][KEPT:0] rest_by_fill;
 
   always_ff @(posedge clk) begin
@@ -206,21 +220,17 @@ module msg_unpack_gather #(
       count_level <= '0;
       arrived <= '0;
       first_lane <= '0;
-      one_by_fill <= '0;
-      two_by_fill <= '0;
     end else begin
       valid <= found;
       count_level <= found_level;
       arrived <= count_of(found_level);
       first_lane <= 3'(count_of({4'd0, lane_level[0]}));
-      one_by_fill <= found_one;
-      two_by_fill <= found_two;
     end
     rest_by_fill <= found_rest;
   end
 
   assign arrived_level = count_level;
-  assign heads = drain ? 4'd0 : arrived;
+  assign heads = draining ? 4'd0 : arrived;
 
   // one-hot rank of each head
   logic [CANDIDATES-1:0][8:0] rank;
@@ -273,15 +283,26 @@ module msg_unpack_gather #(
   logic [1:0] free_kept;
   logic first_kept;
   logic second_kept;
+  logic one_state;
+  logic two_state;
+  logic one_kept;
+  logic two_kept;
   logic undo;
   logic copy;
 
-  always_ff @(posedge clk) begin
+  // own roll back copy
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       undo <= 1'b0;
-      copy <= 1'b0;
     end else begin
       undo <= rollback;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy <= 1'b0;
+    end else begin
       copy <= keep;
     end
   end
@@ -318,8 +339,8 @@ module msg_unpack_gather #(
   logic [KEPT:0] rest;
   logic [1:0] need;
 
-  assign one = !drain && (fill & one_by_fill) != '0;
-  assign two = !drain && (fill & two_by_fill) != '0;
+  assign one = !draining && (undo ? one_kept : one_state);
+  assign two = !draining && (undo ? two_kept : two_state);
   assign flushed = flush && !fill[0] && free_first;
   assign first = one || flushed;
   assign odd = (one && !two) ^ flushed;
@@ -328,7 +349,7 @@ module msg_unpack_gather #(
     rest = '0;
     for (int f = 0; f <= KEPT; f++) begin
       if (fill[f]) begin
-        rest = rest | (drain ? fill : rest_by_fill[f]);
+        rest = rest | (draining ? fill : rest_by_fill[f]);
       end
     end
   end
@@ -338,13 +359,7 @@ module msg_unpack_gather #(
   assign push = need & free & {2{!hold}};
 
   // overrun check
-  always_comb begin
-    overrun = 1'b0;
-    for (int f = 0; f <= KEPT; f++) begin
-      overrun = overrun | (fill[f] && ((one_by_fill[f] && !free_first) || (two_by_fill[f] && !free_second)));
-    end
-    overrun = overrun && !drain;
-  end
+  assign overrun = (one && !free_first) || (two && !free_second);
 
   // next state
   logic [KEPT:0] fill_next;
@@ -355,6 +370,29 @@ module msg_unpack_gather #(
   assign bank_next = bank ^ odd;
   assign pointer_next[0] = need[0] ? step(pointer[0]) : pointer[0];
   assign pointer_next[1] = need[1] ? step(pointer[1]) : pointer[1];
+
+  // entries completed by the next heads, for the open and the committed fill
+  // these follow fill_state and fill_kept a cycle ahead, so the roll back
+  // selects between two flops instead of masking the fill.
+  logic [KEPT:0] fill_state_next;
+  logic [KEPT:0] fill_kept_next;
+
+  assign fill_state_next = clear ? (KEPT + 1)'(1) : fill_next;
+  assign fill_kept_next = clear ? (KEPT + 1)'(1) : (copy ? fill_state : fill_kept);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      one_state <= 1'b0;
+      two_state <= 1'b0;
+      one_kept <= 1'b0;
+      two_kept <= 1'b0;
+    end else begin
+      one_state <= (fill_state_next & found_one) != '0;
+      two_state <= (fill_state_next & found_two) != '0;
+      one_kept <= (fill_kept_next & found_one) != '0;
+      two_kept <= (fill_kept_next & found_two) != '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear || rst) begin
@@ -399,12 +437,22 @@ module msg_unpack_gather #(
   logic first_back;
   logic second_back;
 
+  // the leads of both copies are compared before the roll back selects one
+  logic [1:0][1:0] room_state;
+  logic [1:0][1:0] room_kept;
+  logic [1:0][1:0] room;
+
+  for (genvar b = 0; b < 2; b++) begin : lead
+    assign room_state[b] = room_of(pointer_state[b], rptr[b]);
+    assign room_kept[b] = room_of(pointer_kept[b], rptr[b]);
+  end
+
+  assign room = undo ? room_kept : room_state;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [4:0] distance;
-      distance = ahead(pointer[b], rptr[b]);
-      free_back[b] = ahead(pointer_back[b], rptr[b]) < 5'(ROWS);
-      free_moved[b] = distance < (need[b] ? 5'(ROWS - 1) : 5'(ROWS));
+      free_back[b] = copy ? room_state[b][0] : room_kept[b][0];
+      free_moved[b] = need[b] ? room[b][1] : room[b][0];
     end
     first_back = bank_back ? free_back[1] : free_back[0];
     second_back = bank_back ? free_back[0] : free_back[1];
@@ -455,7 +503,7 @@ module msg_unpack_gather #(
         end
       end
 
-      assign choose[p][k] = hit && valid[k] && !drain;
+      assign choose[p][k] = hit && usable[k];
     end
   end
 
@@ -499,6 +547,13 @@ module msg_unpack_gather #(
   end
 
   logic [HEAD_W-1:0] candidate [CANDIDATES];
+  logic [1:0][127:0] slot_late;
+
+  // own copy of the slot data, to keep the fanout of each bit within the gather
+  (* keep *) always_ff @(posedge clk) begin
+    slot_late <= slot_data;
+  end
+
   logic [HEAD_W-1:0] line_up [POSITIONS];
   logic [KEPT-1:0][HEAD_W-1:0] gather;
   logic [KEPT-1:0][HEAD_W-1:0] gather_kept;
@@ -508,7 +563,7 @@ module msg_unpack_gather #(
   assign gather_base = restore ? gather_kept : gather;
 
   for (genvar k = 0; k < CANDIDATES; k++) begin : source
-    assign candidate[k] = slot_data[k / PER_LANE][HEAD_W * (k % PER_LANE) +: HEAD_W];
+    assign candidate[k] = slot_late[k / PER_LANE][HEAD_W * (k % PER_LANE) +: HEAD_W];
   end
 
   for (genvar p = 0; p < POSITIONS; p++) begin : place

@@ -35,6 +35,15 @@ module msg_unpack_line #(
 
   // decode
   logic [1:0] lane;
+  logic draining;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+    end else begin
+      draining <= drain;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -63,12 +72,23 @@ module msg_unpack_line #(
   logic undo;
   logic copy;
 
-  always_ff @(posedge clk) begin
+  // the staged quarter has its own copy of the roll back flop
+  logic restore;
+
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       undo <= 1'b0;
-      copy <= 1'b0;
+      restore <= 1'b0;
     end else begin
       undo <= rollback;
+      restore <= rollback;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy <= 1'b0;
+    end else begin
       copy <= keep;
     end
   end
@@ -110,15 +130,15 @@ module msg_unpack_line #(
 
   // a line whose head was dropped or discarded is dropped whole. at most one
   // line starts in a cycle, so the registered owed flag is enough.
-  assign start_drop = drain || owing;
+  assign start_drop = draining || owing;
   assign second_quarter = quarter + 2'(lane[0]);
 
   assign start_first = lane[0] && quarter == 2'd0;
-  assign drop_first = (quarter == 2'd0) ? start_drop : (drain || dropping);
+  assign drop_first = (quarter == 2'd0) ? start_drop : (draining || dropping);
   assign advance_first = lane[0] && quarter == 2'd3 && !drop_first;
 
   assign start_second = lane[1] && second_quarter == 2'd0;
-  assign drop_second = (second_quarter == 2'd0) ? start_drop : (drain || (lane[0] ? drop_first : dropping));
+  assign drop_second = (second_quarter == 2'd0) ? start_drop : (draining || (lane[0] ? drop_first : dropping));
   assign advance_second = lane[1] && second_quarter == 2'd3 && !drop_second;
   assign second_line = advance_first ? line[4:0] + 5'd1 : line[4:0];
   assign second_free = advance_first ? free[1] : free[0];
@@ -175,18 +195,18 @@ module msg_unpack_line #(
   end
 
   // a line caught by a drain is dropped to its end, even after the drain.
-  assign dropping_next = quarter_next != 2'd0 && (drain || last_drop);
+  assign dropping_next = quarter_next != 2'd0 && (draining || last_drop);
 
   // while draining, every head without a started line is owed a drop. the
   // counts stay at zero or above whatever the peer sends.
   assign paired = pairs != '0 || owners != '0;
   assign single = (pairs == 7'd1 && owners == '0) || (pairs == '0 && owners == 4'd1);
   assign pairs_next = pairs + 7'(owners) - 7'(started && paired);
-  assign owed_next = drain ? pairs_next : owed - 7'(start_dropped && owing);
+  assign owed_next = draining ? pairs_next : owed - 7'(start_dropped && owing);
 
   // owed flag of the next cycle
   always_comb begin
-    if (drain) begin
+    if (draining) begin
       owing_next = paired && !(started && single);
     end else begin
       owing_next = owing && !(start_dropped && owed == 7'd1);
@@ -232,7 +252,7 @@ module msg_unpack_line #(
   end
 
   // staged quarter
-  assign stage_base = undo ? stage_kept : stage;
+  assign stage_base = restore ? stage_kept : stage;
 
   always_ff @(posedge clk) begin
     stage <= stage_next;

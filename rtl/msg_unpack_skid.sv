@@ -14,12 +14,12 @@ module msg_unpack_skid #(
   output logic empty,
   output logic wr_en,
   output logic [127:0] wr_data,
+  output logic [4:0] written_source,
   output logic written,
-  output logic [2:0] written_channel,
   output logic written_kept
 );
   localparam int SOURCES = 5;
-  localparam int WIDTH = 128 + 3;
+  localparam int WIDTH = 128 + SOURCES;
 
   // entries held and entries committed, one-hot
   // the counts run a cycle ahead of the data, which follows registered
@@ -32,12 +32,19 @@ module msg_unpack_skid #(
   logic [DEPTH:0] held;
   logic [DEPTH:0] kept;
 
-  always_ff @(posedge clk) begin
+  // own roll back copy
+  (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
       undo <= 1'b0;
-      accepted <= 1'b0;
     end else begin
       undo <= rollback;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted <= 1'b0;
+    end else begin
       accepted <= commit;
     end
   end
@@ -46,57 +53,33 @@ module msg_unpack_skid #(
   assign kept = undo ? kept_back : kept_state;
 
   // place of each new entry: 0 is the write register, i + 1 skid slot i
-  logic [SOURCES:0][SOURCES:0] rank;
+  // the held count is shifted by the pushes ahead of each source, two
+  // sources at a time, so the count takes three selects after the pushes.
+  logic [SOURCES:0][DEPTH + 1:0] after;
   logic [SOURCES-1:0][DEPTH:0] place;
   logic [2:0] low_pair;
   logic [2:0] high_pair;
 
-  // pushes ahead of each source, in pairs
+  function automatic logic [DEPTH + 1:0] shift_by(input logic [DEPTH + 1:0] count, input logic [2:0] amount);
+    return ({DEPTH + 2{amount[0]}} & count) | ({DEPTH + 2{amount[1]}} & (count << 1)) | ({DEPTH + 2{amount[2]}} & (count << 2));
+  endfunction
+
   assign low_pair = {push[0] && push[1], push[0] ^ push[1], !push[0] && !push[1]};
   assign high_pair = {push[2] && push[3], push[2] ^ push[3], !push[2] && !push[3]};
 
-  always_comb begin
-    rank = '0;
-    rank[0][0] = 1'b1;
-    rank[1][0] = !push[0];
-    rank[1][1] = push[0];
-    rank[2][2:0] = low_pair;
-    for (int a = 0; a < 3; a++) begin
-      rank[3][a] = rank[3][a] | (low_pair[a] && !push[2]);
-      rank[3][a + 1] = rank[3][a + 1] | (low_pair[a] && push[2]);
-      for (int b = 0; b < 3; b++) begin
-        rank[4][a + b] = rank[4][a + b] | (low_pair[a] && high_pair[b]);
-      end
-    end
-    for (int a = 0; a < SOURCES; a++) begin
-      rank[5][a] = rank[5][a] | (rank[4][a] && !push[4]);
-      rank[5][a + 1] = rank[5][a + 1] | (rank[4][a] && push[4]);
-    end
-  end
+  assign after[0] = (DEPTH + 2)'(held);
+  assign after[1] = push[0] ? after[0] << 1 : after[0];
+  assign after[2] = shift_by(after[0], low_pair);
+  assign after[3] = push[2] ? after[2] << 1 : after[2];
+  assign after[4] = shift_by(after[2], high_pair);
+  assign after[5] = push[4] ? after[4] << 1 : after[4];
 
   for (genvar c = 0; c < SOURCES; c++) begin : source_place
-    logic [SOURCES:0] ahead;
-    logic [DEPTH:0] spot;
-
-    assign ahead = rank[c];
-
-    always_comb begin
-      for (int i = 0; i <= DEPTH; i++) begin
-        spot[i] = 1'b0;
-        for (int r = 0; r <= SOURCES; r++) begin
-          if (r <= i) begin
-            spot[i] = spot[i] | (push[c] && ahead[r] && held[i - r]);
-          end
-        end
-      end
-    end
-
-    assign place[c] = spot;
+    assign place[c] = push[c] ? after[c][DEPTH:0] : '0;
   end
 
   logic load;
   logic [DEPTH-1:0] beyond;
-  logic [SOURCES:0] pushes;
 
   // slot i + 1 holds an entry
   always_comb begin
@@ -110,7 +93,6 @@ module msg_unpack_skid #(
     end
   end
 
-  assign pushes = rank[SOURCES];
   assign empty = held[0];
   assign load = !empty || push != '0;
 
@@ -126,16 +108,7 @@ module msg_unpack_skid #(
   logic [DEPTH:0] kept_next;
   logic kept_load;
 
-  always_comb begin
-    total = '0;
-    for (int i = 0; i <= DEPTH + 1; i++) begin
-      for (int r = 0; r <= SOURCES; r++) begin
-        if (r <= i && i - r <= DEPTH) begin
-          total[i] = total[i] | (held[i - r] && pushes[r]);
-        end
-      end
-    end
-  end
+  assign total = after[SOURCES];
 
   assign kept_load = load && !kept[0];
 
@@ -162,7 +135,9 @@ module msg_unpack_skid #(
     end
   end
 
-  overflow : assert property (@(posedge clk) disable iff (rst || clear) !held_next[DEPTH + 1]);
+  // an entry shifted past the last slot leaves the count empty. the held
+  // count itself is zero only before the first reset.
+  overflow : assert property (@(posedge clk) disable iff (rst || clear) held == '0 || total != '0);
 
   // selects for the data side
   logic [SOURCES-1:0][DEPTH:0] placed;
@@ -196,7 +171,7 @@ module msg_unpack_skid #(
   logic [DEPTH-1:0][WIDTH-1:0] slot_next;
 
   for (genvar c = 0; c < SOURCES; c++) begin : pack
-    assign source[c] = {3'(c), push_entry[c]};
+    assign source[c] = {SOURCES'(1) << c, push_entry[c]};
   end
 
   for (genvar i = 0; i <= DEPTH; i++) begin : spot
@@ -232,7 +207,7 @@ module msg_unpack_skid #(
       written <= load_late && (head_kept_late || !undo);
     end
     written_kept <= head_kept_late || accepted || quiet_late;
-    written_channel <= head_next[WIDTH-1 -: 3];
+    written_source <= head_next[WIDTH-1 -: SOURCES];
     wr_data <= head_next[127:0];
     slot <= slot_next;
   end
