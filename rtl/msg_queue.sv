@@ -191,10 +191,14 @@ module msg_queue (
       logic [3:0] after_index;
       logic later_lap;
       logic [3:0] later_index;
-      logic target_lap;
-      logic [3:0] target_index;
+      logic seen_one;
+      logic seen_two;
+      logic commit_one;
+      logic commit_two;
       logic step_one;
       logic step_two;
+      logic [3:0] first_heads;
+      logic [3:0] both_heads;
       logic [3:0] freed;
 
       // visible pointers across the clocks
@@ -290,12 +294,16 @@ module msg_queue (
         end
       end
 
-      // While draining, every committed entry is returned.
-      assign target_lap = wr_drain ? commit_lap : seen_lap;
-      assign target_index = wr_drain ? commit_index : seen_index;
+      assign seen_one = {seen_lap, seen_index} != {credit_lap, credit_index};
+      assign seen_two = seen_one && ({seen_lap, seen_index} != {next_lap, next_index});
+      assign commit_one = {commit_lap, commit_index} != {credit_lap, credit_index};
+      assign commit_two = commit_one && ({commit_lap, commit_index} != {next_lap, next_index});
 
-      assign step_one = {target_lap, target_index} != {credit_lap, credit_index};
-      assign step_two = step_one && ({target_lap, target_index} != {next_lap, next_index});
+      // While draining, every committed entry is returned. The steps toward
+      // both pointers are found first and wr_drain only picks one, because
+      // it fans out to every channel of both banks.
+      assign step_one = wr_drain ? commit_one : seen_one;
+      assign step_two = wr_drain ? commit_two : seen_two;
 
       assign after_lap = (next_index == 4'(ROWS - 1)) ? !next_lap : next_lap;
       assign after_index = (next_index == 4'(ROWS - 1)) ? '0 : next_index + 1'b1;
@@ -321,12 +329,19 @@ module msg_queue (
         end
       end
 
+      // heads of the next two entries, ahead of the step
+      assign first_heads = 4'(count_table[credit_index]);
+      assign both_heads = first_heads + 4'(count_table[next_index]);
+
       always_ff @(posedge wr_clk) begin
         if (wr_rst) begin
           freed <= '0;
+        end else if (step_two) begin
+          freed <= both_heads;
+        end else if (step_one) begin
+          freed <= first_heads;
         end else begin
-          freed <= (step_one ? 4'(count_table[credit_index]) : 4'd0)
-                 + (step_two ? 4'(count_table[next_index]) : 4'd0);
+          freed <= '0;
         end
       end
 
@@ -341,7 +356,8 @@ module msg_queue (
     logic [DAT_PTR_W-1:0] seen;
     logic [DAT_PTR_W-1:0] commit;
     logic [DAT_PTR_W-1:0] credit;
-    logic [DAT_PTR_W-1:0] target;
+    logic [DAT_PTR_W-1:0] seen_lines;
+    logic [DAT_PTR_W-1:0] commit_lines;
     logic [DAT_PTR_W-1:0] freed;
 
     gray_pointer_tx #(
@@ -398,21 +414,26 @@ module msg_queue (
       end
     end
 
-    assign target = wr_drain ? commit : seen;
+    assign seen_lines = seen - credit;
+    assign commit_lines = commit - credit;
 
     always_ff @(posedge wr_clk) begin
       if (wr_ptr_clear) begin
         credit <= '0;
+      end else if (wr_drain) begin
+        credit <= commit;
       end else begin
-        credit <= target;
+        credit <= seen;
       end
     end
 
     always_ff @(posedge wr_clk) begin
       if (wr_rst) begin
         freed <= '0;
+      end else if (wr_drain) begin
+        freed <= commit_lines;
       end else begin
-        freed <= target - credit;
+        freed <= seen_lines;
       end
     end
 
@@ -453,34 +474,42 @@ module msg_queue (
 
   // Pending returns saturate, which only a peer that sends without credit
   // can reach. The field shows at most 255 and a take removes what was shown.
+  // The three outcomes of a take are summed before crd_take picks one, and
+  // the shown value is kept in its own register.
+  function automatic logic [7:0] shown_part(input logic [PENDING_W:0] count);
+    return (|count[PENDING_W:8]) ? 8'hff : count[7:0];
+  endfunction
+
   for (genvar f = 0; f < CREDIT_FIELDS; f++) begin : pending_return
     logic [PENDING_W-1:0] pending;
-    logic [PENDING_W-1:0] kept;
-    logic [PENDING_W:0] total;
+    logic [7:0] shown;
     logic over;
+    logic [PENDING_W:0] kept_total;
+    logic [PENDING_W:0] excess_total;
+    logic [PENDING_W:0] added;
+    logic [PENDING_W-1:0] kept_next;
 
     assign over = |pending[PENDING_W-1:8];
-    assign crd_ret[f] = over ? 8'hff : pending[7:0];
+    assign crd_ret[f] = shown;
 
-    always_comb begin
-      if (!crd_take) begin
-        kept = pending;
-      end else if (over) begin
-        kept = pending - PENDING_W'(255);
-      end else begin
-        kept = '0;
-      end
-    end
-
-    assign total = {1'b0, kept} + (PENDING_W + 1)'(credit_adds[f]);
+    assign added = (PENDING_W + 1)'(credit_adds[f]);
+    assign kept_total = {1'b0, pending} + added;
+    assign excess_total = {1'b0, pending} - (PENDING_W + 1)'(255) + added;
+    assign kept_next = kept_total[PENDING_W] ? '1 : kept_total[PENDING_W-1:0];
 
     always_ff @(posedge wr_clk) begin
       if (wr_rst) begin
         pending <= '0;
-      end else if (total[PENDING_W]) begin
-        pending <= '1;
+        shown <= '0;
+      end else if (!crd_take) begin
+        pending <= kept_next;
+        shown <= shown_part(kept_total);
+      end else if (over) begin
+        pending <= excess_total[PENDING_W-1:0];
+        shown <= shown_part(excess_total);
       end else begin
-        pending <= total[PENDING_W-1:0];
+        pending <= added[PENDING_W-1:0];
+        shown <= shown_part(added);
       end
     end
   end
