@@ -39,7 +39,7 @@ packer are the same RTL in both directions.
    * - ``u_w2e_pack``
      - ``msg_pack``
      - dev_clk
-     - weighs ``PACK_HEADS`` heads and fills the general slots of the 68-byte flits
+     - holds ``PACK_HEADS`` queue entries (up to two wide or four narrow heads each) and fills the general slots of the 68-byte flits
    * - ``u_dev_tx``
      - ``dev_tx``
      - dev_clk
