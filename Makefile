@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/aegaeon_fcp.toml
 JOBS ?= 8
 
-.PHONY: all test bench mutants early floorplan-check picture clean
+.PHONY: all test bench mutants coverage early floorplan-check picture clean
 
 all: place
 
@@ -19,6 +19,9 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
 early: build/aegaeon_fcp/5_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/aegaeon_fcp/5_gpl.odb --out build/signoff/early
