@@ -51,12 +51,13 @@ module msg_pack_choose
     endcase
   endfunction
 
-  // the channel after c, counting round from c + 1
+  // the channel step places after c, counting round
   function automatic int after(input int c, input int step);
     return (c + step) % 5;
   endfunction
 
-  // decision state
+  // Decision state. The favoured channel is kept out of FSM extraction,
+  // which stops with an internal error on it in the synthesis tool.
   logic [3:0] owed;
   logic [3:0] quarter;
   (* fsm_encoding = "none" *) logic [4:0] favoured;
@@ -91,12 +92,10 @@ module msg_pack_choose
   end
 
   // first and second pieces of each channel
-  logic [4:0][ENTRIES-1:0] first;
-  logic [4:0][ENTRIES-1:0] second;
+  logic [ENTRIES-1:0] first_place;
+  logic [ENTRIES-1:0] second_place;
   logic [4:0] has_first;
   logic [4:0] has_second;
-  logic [4:0][2:0] first_left;
-  logic [4:0][2:0] second_left;
   logic front_valid;
   logic [2:0] front_left;
 
@@ -104,26 +103,20 @@ module msg_pack_choose
     front_valid = 1'b0;
     front_left = 3'd0;
     for (int p = 0; p < ENTRIES; p++) begin
+      first_place[p] = win_valid[p] & win_first[p] & (!(win_channel[p][2] | win_channel[p][4]) | win_front[p]);
+      second_place[p] = win_valid[p] & win_second[p] & !(win_channel[p][2] | win_channel[p][4]);
       if (win_valid[p] & win_front[p] & |(win_channel[p] & DATA)) begin
         front_valid = 1'b1;
         front_left = front_left | win_left[p];
       end
     end
     for (int c = 0; c < 5; c++) begin
-      first_left[c] = 3'd0;
-      second_left[c] = 3'd0;
+      has_first[c] = 1'b0;
+      has_second[c] = 1'b0;
       for (int p = 0; p < ENTRIES; p++) begin
-        first[c][p] = win_valid[p] & win_channel[p][c] & win_first[p] & (!DATA[c] | win_front[p]);
-        second[c][p] = win_valid[p] & win_channel[p][c] & win_second[p] & !DATA[c];
-        if (first[c][p]) begin
-          first_left[c] = first_left[c] | win_left[p];
-        end
-        if (second[c][p]) begin
-          second_left[c] = second_left[c] | win_left[p];
-        end
+        has_first[c] = has_first[c] | first_place[p] & win_channel[p][c];
+        has_second[c] = has_second[c] | second_place[p] & win_channel[p][c];
       end
-      has_first[c] = first[c] != '0;
-      has_second[c] = second[c] != '0;
     end
   end
 
@@ -134,11 +127,51 @@ module msg_pack_choose
   logic line_two;
   logic line_two_late;
   logic [3:0] ready_quarters;
+  logic owed_none;
+  logic owed_one;
+  logic [2:0] data_heads_a;
+  logic [2:0] data_heads_b;
 
   assign line_one = front_valid & ready_one & issued_one;
   assign line_two = line_one & front_left >= 3'd2 & issued_two;
   assign line_two_late = line_one & front_left >= 3'd2 & issued_late;
   assign ready_quarters = {rows_ready, 1'b0} - quarter;
+  assign owed_none = owed == 4'd0;
+  assign owed_one = owed == 4'd1;
+  assign data_heads_a = (owed_none ? line_two : line_two_late) ? 3'd2 : 3'd1;
+  assign data_heads_b = line_two_late ? 3'd2 : 3'd1;
+
+  // What each place gives as the first or the second pick is worked out
+  // beside the choice, so the pick only has to select it.
+  logic [ENTRIES-1:0][2:0] heads_as_a;
+  logic [ENTRIES-1:0][2:0] heads_as_b;
+  logic [ENTRIES-1:0] whole_as_a;
+  logic [ENTRIES-1:0] whole_as_b;
+  logic [ENTRIES-1:0][3:0][3:0] words_as_a;
+  logic [ENTRIES-1:0][3:0][3:0] words_as_b;
+
+  always_comb begin
+    for (int p = 0; p < ENTRIES; p++) begin
+      logic data;
+      logic wide;
+      logic [2:0] units_a;
+      logic [2:0] units_b;
+      data = win_channel[p][2] | win_channel[p][4];
+      wide = |(win_channel[p] & WIDE);
+      heads_as_a[p] = data ? data_heads_a : win_left[p];
+      heads_as_b[p] = data ? data_heads_b : win_left[p];
+      whole_as_a[p] = !data | data_heads_a == win_left[p];
+      whole_as_b[p] = !data | data_heads_b == win_left[p];
+      units_a = wide ? {heads_as_a[p][1:0], 1'b0} : heads_as_a[p];
+      units_b = wide ? {heads_as_b[p][1:0], 1'b0} : heads_as_b[p];
+      for (int u = 0; u < 4; u++) begin
+        for (int w = 0; w < 4; w++) begin
+          words_as_a[p][u][w] = w >= u && win_base[p] == 2'(w - u) && 3'(u) < units_a;
+          words_as_b[p][u][w] = w >= u && win_base[p] == 2'(w - u) && 3'(u) < units_b;
+        end
+      end
+    end
+  end
 
   // The first head slot goes to the first channel with a head, counting from
   // the favoured one. The second goes to the next channel after it, or to
@@ -147,6 +180,8 @@ module msg_pack_choose
   logic [4:0] first_pick;
   logic [4:0] second_pick;
   logic second_same;
+  logic any_first;
+  logic any_second;
 
   assign ready = has_first & (~DATA | {5{line_one}});
 
@@ -168,6 +203,7 @@ module msg_pack_choose
   always_comb begin
     logic earlier;
     logic twice;
+    logic several;
     second_pick = '0;
     for (int f = 0; f < 5; f++) begin
       earlier = 1'b0;
@@ -180,50 +216,19 @@ module msg_pack_choose
         end
       end
     end
-    second_same = (ready & (ready - 5'd1)) == 5'd0 && (first_pick & has_second) != '0;
+    several = (ready & (ready - 5'd1)) != 5'd0;
+    second_same = !several && (ready & has_second) != '0;
+    any_first = ready != '0 && !drain;
+    any_second = several | second_same;
   end
 
-  // heads of each pick
-  logic owed_none;
-  logic owed_one;
   logic first_data;
   logic second_data;
-  logic [4:0][2:0] first_heads;
-  logic [4:0][2:0] second_heads;
-  logic [2:0] heads_a;
-  logic [2:0] heads_b;
   logic [4:0] second_channel;
 
-  assign owed_none = owed == 4'd0;
-  assign owed_one = owed == 4'd1;
   assign first_data = |(first_pick & DATA);
   assign second_data = |(second_pick & DATA);
   assign second_channel = second_same ? first_pick : second_pick;
-
-  always_comb begin
-    for (int c = 0; c < 5; c++) begin
-      if (DATA[c]) begin
-        first_heads[c] = first_left[c] >= 3'd2 && (owed_none ? line_two : line_two_late) ? 3'd2 : 3'd1;
-        second_heads[c] = first_left[c] >= 3'd2 && line_two_late ? 3'd2 : 3'd1;
-      end else begin
-        first_heads[c] = first_left[c];
-        second_heads[c] = first_left[c];
-      end
-    end
-    heads_a = '0;
-    heads_b = '0;
-    for (int c = 0; c < 5; c++) begin
-      if (first_pick[c]) begin
-        heads_a = heads_a | first_heads[c];
-      end
-      if (second_pick[c]) begin
-        heads_b = heads_b | second_heads[c];
-      end
-      if (second_same && first_pick[c]) begin
-        heads_b = heads_b | second_left[c];
-      end
-    end
-  end
 
   // lanes
   logic [1:0][1:0] kind;
@@ -231,11 +236,6 @@ module msg_pack_choose
   logic place_b;
   logic [1:0] data_lanes;
   logic [2:0] new_lines;
-  logic any_first;
-  logic any_second;
-
-  assign any_first = first_pick != '0 && !drain;
-  assign any_second = second_pick != '0 || second_same;
 
   always_comb begin
     kind = '0;
@@ -258,78 +258,40 @@ module msg_pack_choose
     place_a = owed_none ? kind[0] == KIND_HEAD : owed_one & kind[1] == KIND_HEAD;
     place_b = owed_none & kind[1] == KIND_HEAD;
     data_lanes = 2'(kind[0] == KIND_DATA) + 2'(kind[1] == KIND_DATA);
-    new_lines = place_a & first_data ? heads_a : place_b & second_data ? heads_b : 3'd0;
+    new_lines = place_a & first_data ? data_heads_a : place_b & second_data ? data_heads_b : 3'd0;
   end
 
   assign kind_next = kind;
 
-  // positions left
+  // places used
   logic [ENTRIES-1:0] spot_a;
   logic [ENTRIES-1:0] spot_b;
+  logic [2:0] heads_a;
+  logic [2:0] heads_b;
 
   always_comb begin
-    spot_a = '0;
-    spot_b = '0;
-    for (int c = 0; c < 5; c++) begin
-      if (first_pick[c]) begin
-        spot_a = spot_a | first[c];
-        if (second_same) begin
-          spot_b = spot_b | second[c];
-        end
-      end
-      if (second_pick[c]) begin
-        spot_b = spot_b | first[c];
-      end
-    end
-  end
-
-  // A piece leaves whole unless it is a data piece with heads to spare.
-  logic [4:0] whole_first;
-  logic whole_a;
-  logic whole_b;
-
-  always_comb begin
-    for (int c = 0; c < 5; c++) begin
-      whole_first[c] = !DATA[c] | first_heads[c] == first_left[c];
-    end
-    whole_a = (first_pick & whole_first) != '0;
-    whole_b = second_same | (second_pick & ~DATA) != '0 | second_data & front_left <= (line_two_late ? 3'd2 : 3'd1);
-  end
-
-  always_comb begin
-    logic gone_a;
-    logic gone_b;
-    gone_a = place_a & whole_a;
-    gone_b = place_b & whole_b;
+    heads_a = '0;
+    heads_b = '0;
     for (int p = 0; p < ENTRIES; p++) begin
+      spot_a[p] = first_place[p] & (first_pick & win_channel[p]) != '0;
+      spot_b[p] = first_place[p] & (second_pick & win_channel[p]) != '0
+                | second_place[p] & second_same & (first_pick & win_channel[p]) != '0;
       used[p] = place_a & spot_a[p] | place_b & spot_b[p];
-      used_heads[p] = place_a & spot_a[p] ? heads_a : place_b & spot_b[p] ? heads_b : 3'd0;
-      freed[p] = gone_a & spot_a[p] | gone_b & spot_b[p];
+      used_heads[p] = place_a & spot_a[p] ? heads_as_a[p] : place_b & spot_b[p] ? heads_as_b[p] : 3'd0;
+      freed[p] = place_a & spot_a[p] & whole_as_a[p] | place_b & spot_b[p] & whole_as_b[p];
+      if (spot_a[p]) begin
+        heads_a = heads_a | heads_as_a[p];
+      end
+      if (spot_b[p]) begin
+        heads_b = heads_b | heads_as_b[p];
+      end
     end
     for (int c = 0; c < 5; c++) begin
       sent[c] = (place_a & first_pick[c] ? {1'b0, heads_a} : 4'd0) + (place_b & second_channel[c] ? {1'b0, heads_b} : 4'd0);
     end
   end
 
-  // unit sources, as one-hot position and word
-  function automatic logic [3:0][4*ENTRIES-1:0] sources(input logic [ENTRIES-1:0] spot, input logic [ENTRIES-1:0][1:0] base,
-                                                        input logic [2:0] units);
-    logic [3:0][4*ENTRIES-1:0] select;
-    select = '0;
-    for (int u = 0; u < 4; u++) begin
-      for (int p = 0; p < ENTRIES; p++) begin
-        for (int w = 0; w < 4; w++) begin
-          if (w >= u && base[p] == 2'(w - u) && 3'(u) < units) begin
-            select[u][4 * p + w] = spot[p];
-          end
-        end
-      end
-    end
-    return select;
-  endfunction
-
-  logic [2:0] units_a;
-  logic [2:0] units_b;
+  // unit sources, as one-hot place and word
   logic [3:0][4*ENTRIES-1:0] source_a;
   logic [3:0][4*ENTRIES-1:0] source_b;
   logic [3:0] format_a;
@@ -337,10 +299,17 @@ module msg_pack_choose
   logic [3:0] mask_a;
   logic [3:0] mask_b;
 
-  assign units_a = |(first_pick & WIDE) ? {heads_a[1:0], 1'b0} : heads_a;
-  assign units_b = |(second_channel & WIDE) ? {heads_b[1:0], 1'b0} : heads_b;
-  assign source_a = sources(spot_a, win_base, units_a);
-  assign source_b = sources(spot_b, win_base, units_b);
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      for (int p = 0; p < ENTRIES; p++) begin
+        for (int w = 0; w < 4; w++) begin
+          source_a[u][4 * p + w] = spot_a[p] & words_as_a[p][u][w];
+          source_b[u][4 * p + w] = spot_b[p] & words_as_b[p][u][w];
+        end
+      end
+    end
+  end
+
   assign mask_a = first_pick[0] ? 4'b1010 : 4'b0000;
   assign mask_b = second_channel[0] ? 4'b1010 : 4'b0000;
 

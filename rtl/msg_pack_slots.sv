@@ -40,7 +40,9 @@ module msg_pack_slots
   assign words = win_entry;
 
   // Heads and quarters of a line are picked by one-hot selects, so a lane
-  // is a single AND-OR of the window words and the rows.
+  // is a single AND-OR of the window words and the rows. The heads chosen
+  // last cycle are still in their window places, because a freed place is
+  // written again a cycle later at the earliest.
   logic [2*ROWS-1:0][127:0] quarters;
 
   assign quarters = row_data;

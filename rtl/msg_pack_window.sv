@@ -83,7 +83,8 @@ module msg_pack_window
 
   // positions
   logic [ENTRIES-1:0] old;
-  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_same;
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_data;
   logic [4:0] holding;
 
   always_comb begin
@@ -170,7 +171,7 @@ module msg_pack_window
       next_bank[c] = issue_ptr[0][c] != issue_ptr[1][c];
       pend_one[c] = hdr_wptr[next_bank[c]][c] != issue_ptr[next_bank[c]][c];
       pend_two[c] = hdr_wptr[!next_bank[c]][c] != issue_ptr[!next_bank[c]][c];
-      eligible[c] = pend_one[c] & allow[c] & !drain & budget[0] & !rewind[c];
+      eligible[c] = pend_one[c] & allow[c] & !drain & !rewind[c];
     end
   end
 
@@ -200,13 +201,11 @@ module msg_pack_window
       end
     end
     pick_two = pick_two & budget[1];
-    hdr_rd_en[0] = pick_valid & (!pick_bank | pick_two);
-    hdr_rd_en[1] = pick_valid & (pick_bank | pick_two);
+    hdr_rd_en[0] = pick_valid & budget[0] & (!pick_bank | pick_two);
+    hdr_rd_en[1] = pick_valid & budget[0] & (pick_bank | pick_two);
   end
 
   // arrivals
-  logic [127:0] entry_a;
-  logic [127:0] entry_b;
   logic [2:0] arrive_channel;
   logic arrive_wide;
   logic arrive_data;
@@ -222,14 +221,26 @@ module msg_pack_window
   logic need_a;
   logic need_b;
 
-  assign entry_a = hdr_rd_data[read2_bank];
-  assign entry_b = hdr_rd_data[!read2_bank];
   assign arrive_channel = read2_channel;
   assign arrive_wide = wide_channel(arrive_channel);
   assign arrive_data = data_channel(arrive_channel);
   assign arrive_upper = arrive_channel == 3'd4;
-  assign marks_a = {entry_a[96], entry_a[64], entry_a[32], entry_a[0]};
-  assign marks_b = {entry_b[96], entry_b[64], entry_b[32], entry_b[0]};
+
+  // Marks and tags are read on both banks and picked by bank afterwards, so
+  // the wide bank select is not on the path of the checks.
+  logic [1:0][3:0] bank_marks;
+  logic [1:0][1:0] bank_clear;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_marks[b] = {hdr_rd_data[b][96], hdr_rd_data[b][64], hdr_rd_data[b][32], hdr_rd_data[b][0]};
+      bank_clear[b][0] = tag_clear(bank_marks[b][0], hdr_rd_data[b][63:56], seen_top, seen_high_below, seen_high_equal, seen_low_below);
+      bank_clear[b][1] = tag_clear(bank_marks[b][2], hdr_rd_data[b][127:120], seen_top, seen_high_below, seen_high_equal, seen_low_below);
+    end
+  end
+
+  assign marks_a = bank_marks[read2_bank];
+  assign marks_b = bank_marks[!read2_bank];
 
   // Heads are packed from unit 0, so the presence bits read as a count. The
   // heads of an entry already taken in part are stepped over.
@@ -345,9 +356,8 @@ module msg_pack_window
   assign part_a = !whole_a & alone & reach[1];
   assign part_heads = reach[3] ? 3'd3 : reach[2] ? 3'd2 : 3'd1;
   assign snoop_a = arrive_channel != 3'd0 | rsp_idle & rsp_empty
-                 | tag_clear(marks_a[0] & skip == 2'd0, entry_a[63:56], seen_top, seen_high_below, seen_high_equal, seen_low_below) & tag_clear(marks_a[2], entry_a[127:120], seen_top, seen_high_below, seen_high_equal, seen_low_below);
-  assign snoop_b = arrive_channel != 3'd0 | rsp_idle & rsp_empty
-                 | tag_clear(marks_b[0], entry_b[63:56], seen_top, seen_high_below, seen_high_equal, seen_low_below) & tag_clear(marks_b[2], entry_b[127:120], seen_top, seen_high_below, seen_high_equal, seen_low_below);
+                 | (bank_clear[read2_bank][0] | skip != 2'd0) & bank_clear[read2_bank][1];
+  assign snoop_b = arrive_channel != 3'd0 | rsp_idle & rsp_empty | &bank_clear[!read2_bank];
   assign fits_a = (whole_a | part_a) & snoop_a;
 
   always_comb begin
@@ -398,16 +408,23 @@ module msg_pack_window
     end
   end
 
-  // Age order. A place filled now is younger than every other, and entry b
-  // is younger than entry a. Freeing a place needs no update, so the order
+  // Age order, kept among places of the same channel and against older
+  // data places. A place filled now is younger than every other, and entry
+  // b is younger than entry a. Freeing a place needs no update, so the order
   // stays off the path through the choice.
   always_ff @(posedge clk) begin
     for (int p = 0; p < ENTRIES; p++) begin
       for (int q = 0; q < ENTRIES; q++) begin
+        logic filled;
+        logic ahead;
+        filled = spot_a[p] | spot_b[p];
+        ahead = p != q && !(spot_b[p] & spot_a[q]);
         if (spot_a[q] | spot_b[q]) begin
-          older[p][q] <= p != q && !(spot_b[p] & spot_a[q]);
-        end else if (spot_a[p] | spot_b[p]) begin
-          older[p][q] <= 1'b0;
+          older_same[p][q] <= ahead & (filled | win_channel[p][arrive_channel]);
+          older_data[p][q] <= ahead & (filled ? arrive_data : win_channel[p][2] | win_channel[p][4]);
+        end else if (filled) begin
+          older_same[p][q] <= 1'b0;
+          older_data[p][q] <= 1'b0;
         end
       end
     end
@@ -418,8 +435,8 @@ module msg_pack_window
       logic [ENTRIES-1:0] ahead;
       logic [ENTRIES-1:0] data_ahead;
       for (int q = 0; q < ENTRIES; q++) begin
-        ahead[q] = win_valid[q] & older[q][p] & (win_channel[q] & win_channel[p]) != '0;
-        data_ahead[q] = win_valid[q] & older[q][p] & (win_channel[q][2] | win_channel[q][4]);
+        ahead[q] = win_valid[q] & older_same[q][p];
+        data_ahead[q] = win_valid[q] & older_data[q][p];
       end
       win_first[p] = ahead == '0;
       win_second[p] = ahead != '0 && (ahead & (ahead - 1'b1)) == '0;
@@ -500,11 +517,27 @@ module msg_pack_window
   end
 
   // The response channel counts as idle once nothing of it has been queued,
-  // read or held here for RSP_QUIET cycles. That is longer than a committed
-  // response can take to show up behind a request committed after it. A
-  // response that shows up in the last of those cycles still holds the
-  // request back, as the release also needs the channel empty now.
+  // read or held here for RSP_QUIET cycles, and no entry of any header
+  // channel has arrived in that time. The writer keeps a partly filled
+  // response entry open while heads keep coming, so a response can reach
+  // the queue well after a request committed behind it. Its pointer moves
+  // within a few cycles once the writer falls quiet, so the count starts
+  // again at every arrival. A response that shows up in the last of those
+  // cycles still holds the request back, as the release also needs the
+  // channel empty now.
   localparam logic [5:0] RSP_QUIET = 6'd32;
+
+  logic [1:0][4:0][4:0] wptr_seen;
+  logic arrived;
+
+  always_ff @(posedge clk) begin
+    wptr_seen <= hdr_wptr;
+    if (rst | ptr_clear) begin
+      arrived <= 1'b0;
+    end else begin
+      arrived <= hdr_wptr != wptr_seen;
+    end
+  end
 
   assign rsp_empty = hdr_wptr[0][1] == hdr_rptr[0][1] & hdr_wptr[1][1] == hdr_rptr[1][1] & issue_ptr[0][1] == hdr_rptr[0][1]
                    & issue_ptr[1][1] == hdr_rptr[1][1] & !holding[1] & offset[1] == 2'd0;
@@ -519,7 +552,7 @@ module msg_pack_window
       rsp_quiet <= 6'd0;
       rsp_idle <= 1'b0;
     end else begin
-      sent_rsp <= sent_rsp + {4'd0, sent[1]};
+      sent_rsp <= sent_rsp + {4'd0, sent_last[1]};
       seen_top <= sent_rsp[7];
       for (int v = 0; v < 8; v++) begin
         seen_high_below[v] <= sent_rsp[6:4] < 3'(v);
@@ -528,8 +561,8 @@ module msg_pack_window
       for (int v = 0; v < 16; v++) begin
         seen_low_below[v] <= sent_rsp[3:0] < 4'(v);
       end
-      rsp_quiet <= !rsp_empty ? 6'd0 : rsp_idle ? rsp_quiet : rsp_quiet + 6'd1;
-      rsp_idle <= rsp_empty & rsp_quiet == RSP_QUIET;
+      rsp_quiet <= !rsp_empty | arrived ? 6'd0 : rsp_idle ? rsp_quiet : rsp_quiet + 6'd1;
+      rsp_idle <= rsp_empty & !arrived & rsp_quiet == RSP_QUIET;
     end
   end
 
@@ -583,7 +616,7 @@ module msg_pack_window
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
-      read1_valid <= pick_valid;
+      read1_valid <= pick_valid & budget[0];
       read2_valid <= read1_valid & !rewind[read1_channel];
     end
     read1_channel <= pick;
