@@ -23,8 +23,8 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
-early: build/aegaeon_fcp/5_gpl.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/aegaeon_fcp/5_gpl.odb --out build/signoff/early
+early: build/aegaeon_fcp/5_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early build/aegaeon_fcp/5_stitch.odb --out build/signoff/early
 
 floorplan-check: build/aegaeon_fcp/5_gpl.odb
 	openroad -python -exit checks/floorplan_check.py build/aegaeon_fcp/5_gpl.odb

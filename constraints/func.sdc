@@ -62,6 +62,10 @@ set_output_delay {*}$outside -max 5000 [get_ports {apb_prdata[*] apb_pready apb_
 set_output_delay {*}$outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[*]}]
 set_input_delay {*}$outside 0 [get_ports apb_rst_n]
 
+# scan ports
+# scan_in reaches only the SI pins, which a scan flop ignores while scan_en is held low as here.
+set_false_path -from [get_ports {scan_in[*]}]
+
 # asynchronous inputs
 # The resets assert asynchronously in reset_sync and the link_up levels enter through sync_2ff, so each gets a bound and no hold check.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {sw_rst_n dev_rst_n apb_rst_n host_link_up dev_link_up}]

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
-set stage_input $build_dir/5_gpl.odb
+set stage_input $build_dir/5_stitch.odb
 source flow/load.tcl
 set mode $::env(MODE)
 set block [ord::get_db_block]

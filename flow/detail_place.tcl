@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set_thread_count $threads
-set stage_input $build_dir/5_gpl.odb
+set stage_input $build_dir/5_stitch.odb
 source flow/load.tcl
 read_sdc constraints/func.sdc
 estimate_parasitics -placement

@@ -20,7 +20,7 @@ FLOW_REPORTS := $(FLOW_BUILD)/reports
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 place: $(FLOW_BUILD)/6_dpl.odb $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/timing_6_dpl_$(mode).txt) $(FLOW_REPORTS)/congestion.txt
-ci-place: $(FLOW_BUILD)/5_gpl.odb $(FLOW_REPORTS)/ci_endpoints.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/timing_5_gpl_$(mode).txt)
+ci-place: $(FLOW_BUILD)/5_stitch.odb $(FLOW_REPORTS)/ci_endpoints.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/timing_5_stitch_$(mode).txt)
 
 # Stages wait on stamps that hold the hashes of their inputs. A stamp is rewritten only when a hash changes,
 # so a stage runs again when the content of an input changes and not when only its time does.
@@ -71,32 +71,32 @@ $(FLOW_BUILD)/4_scan.odb: $(FLOW_HASH)/4_scan
 	$(call run,4_scan,$(OPENROAD_PYTHON) flow/scan_swap.py $(FLOW_BUILD)/3_pdn.odb $@ $(FLOW_BUILD)/plain_scopes.txt $(FLOW_REPORTS)/scan_swap.txt)
 
 # global placement
-$(FLOW_HASH)/5_gpl: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/load.tcl constraints/func.sdc $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/5_gpl: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl flow/load.tcl $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/5_gpl.odb: $(FLOW_HASH)/5_gpl
 	$(call run,5_gpl,$(OPENROAD) flow/global_place.tcl)
 
+# scan chains, stitched on the global placement so that every later stage and check sees them
+$(FLOW_HASH)/5_stitch: $(FLOW_BUILD)/5_gpl.odb flow/scan_stitch.py $(DESIGN_JSON) $(SYNTH_FILES) FORCE
+	$(stamp)
+$(FLOW_BUILD)/5_stitch.odb: $(FLOW_HASH)/5_stitch
+	$(call run,5_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_BUILD)/5_gpl.odb $@ $(FLOW_REPORTS)/scan_stitch.txt)
+$(FLOW_REPORTS)/scan_stitch.txt: $(FLOW_BUILD)/5_stitch.odb
+
 # repair and detailed placement
-$(FLOW_HASH)/6_dpl: $(FLOW_BUILD)/5_gpl.odb flow/detail_place.tcl flow/load.tcl constraints/func.sdc $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/6_dpl: $(FLOW_BUILD)/5_stitch.odb flow/detail_place.tcl flow/load.tcl constraints/func.sdc $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/6_dpl.odb: $(FLOW_HASH)/6_dpl
 	$(call run,6_dpl,$(OPENROAD) flow/detail_place.tcl)
 
-# scan chains
-$(FLOW_HASH)/6_stitch: $(FLOW_BUILD)/6_dpl.odb flow/scan_stitch.py $(DESIGN_JSON) $(SYNTH_FILES) FORCE
-	$(stamp)
-$(FLOW_BUILD)/6_stitch.odb: $(FLOW_HASH)/6_stitch
-	$(call run,6_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_BUILD)/6_dpl.odb $@ $(FLOW_REPORTS)/scan_stitch.txt)
-$(FLOW_REPORTS)/scan_stitch.txt: $(FLOW_BUILD)/6_stitch.odb
-
 # checks and timing of each mode
 define mode_rules
-$(FLOW_HASH)/ci_$(1): $(FLOW_BUILD)/5_gpl.odb constraints/$(1).sdc flow/ci_checks.tcl flow/load.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/ci_$(1): $(FLOW_BUILD)/5_stitch.odb constraints/$(1).sdc flow/ci_checks.tcl flow/load.tcl $(FLOW_SETTINGS) FORCE
 	$$(stamp)
 $(FLOW_REPORTS)/ci_$(1).txt: $(FLOW_HASH)/ci_$(1)
 	$$(call run,ci_$(1),env MODE=$(1) $(OPENROAD) flow/ci_checks.tcl)
 
-$(foreach stage,5_gpl 6_dpl,
+$(foreach stage,5_stitch 6_dpl,
 $(FLOW_HASH)/timing_$(stage)_$(1): $(FLOW_BUILD)/$(stage).odb constraints/$(1).sdc flow/report_timing.tcl flow/load.tcl $(FLOW_SETTINGS) FORCE
 	$$(stamp)
 $(FLOW_REPORTS)/timing_$(stage)_$(1).txt: $(FLOW_HASH)/timing_$(stage)_$(1)

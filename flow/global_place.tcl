@@ -2,7 +2,6 @@ source flow/settings.tcl
 set_thread_count $threads
 set stage_input $build_dir/4_scan.odb
 source flow/load.tcl
-read_sdc constraints/func.sdc
 set place_density 0.62
 set cell_padding 1
 

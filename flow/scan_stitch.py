@@ -26,6 +26,7 @@ design = Design(tech)
 design.evalTclString(f"read_db {source}")
 design.evalTclString("set_thread_count 3")
 block = design.getBlock()
+db = openroad.get_db()
 dbu = block.getDbUnitsPerMicron()
 errors = []
 
@@ -333,6 +334,12 @@ def prune(net):
 
 
 # stitch
+exit_master = db.findMaster("AND2x2_ASAP7_75t_R")
+scan_mode_net = block.findBTerm("scan_mode").getNet()
+core = block.getCoreArea()
+if exit_master is None or scan_mode_net is None:
+    fail("no AND2x2_ASAP7_75t_R master or no scan_mode net for the chain exits")
+stop_on_errors("preparing the chain exits")
 tie_nets = {inst.findITerm("SI").getNet().getId(): inst.findITerm("SI").getNet() for inst in flops.values()}
 for chain in chains:
     bit = chain["bit"]
@@ -353,10 +360,20 @@ for chain in chains:
         if feed is None:
             feed = odb.dbNet.create(block, f"scan_chain_{bit}_{index}")
             output.connect(feed)
+    # scan_mode closes each chain's exit, so scan_out stays low in functional mode as the RTL has it
     exit_port = scan_out[bit]
     old = exit_port.getNet()
     exit_port.disconnect()
-    exit_port.connect(feed)
+    gate = odb.dbInst.create(block, exit_master, f"scan_out_gate_{bit}")
+    x, y = pin_centre(exit_port)
+    gate.setLocation(min(max(x, core.xMin()), core.xMax() - gate.getMaster().getWidth()),
+                     min(max(y, core.yMin()), core.yMax() - gate.getMaster().getHeight()))
+    gate.setPlacementStatus("PLACED")
+    gate.findITerm("A").connect(feed)
+    gate.findITerm("B").connect(scan_mode_net)
+    exit_net = odb.dbNet.create(block, f"scan_out_gated_{bit}")
+    gate.findITerm("Y").connect(exit_net)
+    exit_port.connect(exit_net)
     prune(old)
 stop_on_errors("stitching")
 for net in tie_nets.values():
@@ -393,9 +410,14 @@ for chain in chains:
         net = shift_pins[0].getInst().findITerm("QN").getNet()
         if net is None:
             break
-    if net is None or block.findBTerm(f"scan_out[{bit}]").getNet() is None or \
-            block.findBTerm(f"scan_out[{bit}]").getNet().getId() != net.getId():
-        fail(f"chain {bit} does not reach scan_out[{bit}]")
+    exit_gate = block.findInst(f"scan_out_gate_{bit}")
+    exit_net = block.findBTerm(f"scan_out[{bit}]").getNet()
+    if net is None or exit_gate is None or exit_net is None or \
+            exit_gate.findITerm("A").getNet() is None or \
+            exit_gate.findITerm("A").getNet().getId() != net.getId() or \
+            exit_gate.findITerm("B").getNet().getId() != scan_mode_net.getId() or \
+            exit_gate.findITerm("Y").getNet().getId() != exit_net.getId():
+        fail(f"chain {bit} does not reach scan_out[{bit}] through its scan_mode gate")
     crossed = {clock_domain(flops[name].findITerm("CLK").getNet()) for name in walked}
     if len(crossed) != 1:
         fail(f"chain {bit} crosses domains {sorted(map(str, crossed))}")
@@ -408,6 +430,7 @@ if unstitched:
     fail(f"{len(unstitched)} scan flops are on no chain, {sorted(unstitched)[0]} first")
 stop_on_errors("checking the chains")
 
+design.evalTclString("global_connect")
 design.evalTclString(f"write_db {target}")
 
 # report

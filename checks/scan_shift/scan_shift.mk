@@ -2,13 +2,13 @@ FLOW_BUILD ?= build/aegaeon_fcp
 SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_stitch.txt
 SCAN_CHECKS := build/checks/scan_shift
 SCAN_BROKEN_CHAIN ?= 5
-scan_netlist = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(SCAN_CHECKS)/6_stitch.v)
+scan_netlist = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(SCAN_CHECKS)/6_dpl.v)
 
 .PHONY: scan-netlist scan-sim scan-sim-negative
 
 # gate netlist of the stitched design
-scan-netlist: $(SCAN_CHECKS)/6_stitch.v
-$(SCAN_CHECKS)/6_stitch.v: $(FLOW_BUILD)/6_stitch.odb checks/scan_shift/write_netlist.tcl
+scan-netlist: $(SCAN_CHECKS)/6_dpl.v
+$(SCAN_CHECKS)/6_dpl.v: $(FLOW_BUILD)/6_dpl.odb checks/scan_shift/write_netlist.tcl
 	@mkdir -p $(@D)
 	SCAN_ODB=$< SCAN_NETLIST=$@ openroad -no_init -exit checks/scan_shift/write_netlist.tcl > $(SCAN_CHECKS)/write_netlist.log 2>&1 || \
 		{ rm -f $@; tail -20 $(SCAN_CHECKS)/write_netlist.log; exit 1; }
