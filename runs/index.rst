@@ -104,3 +104,15 @@ Hold, overflow and DRC are not measured before routing.
      - not measured
      - not measured
      - 06_timing_driven_retry
+   * - 8
+     - 4974b32, stitched by 4f19abe
+     - scan stitch, repair and detailed placement
+     - -377 / -867,221
+     - -423 / -252,767
+     - 4,026
+     - not run
+     - not run
+     - not run
+     - 218,092
+     - 43,605 with macros
+     - 07_unit_rework
