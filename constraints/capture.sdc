@@ -61,9 +61,8 @@ set_output_delay {*}$outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_psl
 set_input_delay {*}$outside 0 [get_ports apb_rst_n]
 
 # scan ports
-# scan_in reaches only the SI pins, which a scan flop ignores while scan_en is held low as here, and the tester
-# strobes scan_out only while shifting.
-set_false_path -from [get_ports {scan_in[*]}]
+# The tester holds scan_in low while it captures, so the SI pins hold, and it strobes scan_out only while shifting.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # asynchronous inputs

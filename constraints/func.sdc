@@ -63,8 +63,8 @@ set_output_delay {*}$outside -min 0 [get_ports {apb_prdata[*] apb_pready apb_psl
 set_input_delay {*}$outside 0 [get_ports apb_rst_n]
 
 # scan ports
-# scan_in reaches only the SI pins, which a scan flop ignores while scan_en is held low as here.
-set_false_path -from [get_ports {scan_in[*]}]
+# scan_in is tied low at the chip top outside test, as scan_clk is, so the SI pins hold.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # asynchronous inputs
 # The resets assert asynchronously in reset_sync and the link_up levels enter through sync_2ff, so each gets a bound and no hold check.

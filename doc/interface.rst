@@ -615,4 +615,4 @@ Test modes
      - 0
      - two pulses of sw_clk and of dev_clk through the clock controllers, scan_clk for the register domain
 
-The scan chains are stitched in the layout. Until then ``scan_out`` is held low and ``scan_in`` is unused.
+The scan chains are stitched in the layout, 16 of them, each within one clock domain. Each chain leaves through an AND gate with ``scan_mode``, so ``scan_out`` stays low outside test mode. ``scan_in`` must be held low outside test mode and while capturing.
