@@ -390,13 +390,37 @@ module aegaeon_fcp_tb;
     poll_register("east_crd_err_count", REG_EAST_CRD_ERR, east_credit_errors);
   endtask
 
+  // A counter cleared while its link is quiet may show its old value at first, but never rises again.
+  // The copy is refreshed every third apb_clk cycle, so clears placed on each phase of a three-cycle
+  // grid meet the refresh at every offset.
+  task automatic clear_and_watch(input logic [11:0] address, input int phase = -1);
+    logic [31:0] data;
+    logic [31:0] previous = '1;
+    bit error;
+    if (phase >= 0) begin
+      @(negedge apb_clk);
+      while (apb_edges % 3 != phase) @(negedge apb_clk);
+      apb_driven_at = $realtime;
+    end
+    apb_no_gap = 1;
+    apb_write(address, 32'h0, 4'hF, error);
+    apb_no_gap = 0;
+    repeat (12) begin
+      apb_read(address, data, error);
+      check("counter_clear_steady", !error && data <= previous,
+            $sformatf("register %h reads %h (pslverr %0d) after reading %h since its clear", address, data, error,
+                      previous));
+      previous = data;
+    end
+  endtask
+
   // a write clears each counter, which shows once the copy has been refreshed
   task automatic clear_counters();
     logic [11:0] counters [6] = '{REG_WEST_CRC_ERR, REG_EAST_CRC_ERR, REG_WEST_REPLAY, REG_EAST_REPLAY,
                                  REG_WEST_CRD_ERR, REG_EAST_CRD_ERR};
     logic [31:0] data;
     bit error;
-    foreach (counters[i]) apb_write(counters[i], 32'h0, 4'hF, error);
+    foreach (counters[i]) clear_and_watch(counters[i]);
     #250;
     foreach (counters[i]) begin
       apb_read(counters[i], data, error);
@@ -611,8 +635,30 @@ module aegaeon_fcp_tb;
     settle(6000.0, "settle_fill");
   endtask
 
+  // A partial entry of every header channel, flushed at the end of a flit that a corrupt flit follows
+  // at once. Right after reset every channel writes bank 0 next, so the second round puts all five
+  // flushed entries into bank 1.
+  task automatic flush_then_corrupt(input link_agent sender);
+    for (int round = 0; round < 2; round++) begin
+      settle(4000.0, "settle_flush");
+      edge_of(sender);
+      sender.force_flit('{FMT_R0S1S1, FMT_R3S1S1, FMT_R4S2S2});
+      sender.force_flit('{FMT_R0R0, FMT_R0R0});
+      sender.corrupt_seqs.push_back((sender.next_seq + 1) % sender.seq_modulus);
+      sender.enqueue(0, 5);
+      sender.enqueue(1, 1);
+      sender.enqueue(3, 1);
+      sender.enqueue(4, 1);
+      sender.enqueue(2, 1);
+    end
+    settle(4000.0, "settle_flush");
+  endtask
+
   task automatic test_link_errors(input link_agent sender, input link_agent receiver);
     bring_up();
+
+    // the first flit of the sequence carries three head slots and both lines, so it needs a west flit
+    if (sender.side == WEST) flush_then_corrupt(sender);
 
     // random errors both ways while traffic runs
     traffic(90);
@@ -743,11 +789,22 @@ module aegaeon_fcp_tb;
     for (int way = 0; way < 2; way++) begin
       link_agent sender = way == 0 ? host : device;
       link_agent receiver = way == 0 ? device : host;
+      logic [11:0] counter = way == 0 ? REG_WEST_CRD_ERR : REG_EAST_CRD_ERR;
       fill_channel(sender, receiver, 3);
       edge_of(sender);
       sender.overrun_channel = 3;
       sender.force_flit('{FMT_R3R3});
       #200;
+
+      // a clear at each phase of the grid, each followed by one more overrun
+      for (int phase = 0; phase < 3; phase++) begin
+        poll_register("crd_err_before_clear", counter, 1);
+        clear_and_watch(counter, phase);
+        edge_of(sender);
+        sender.overrun_channel = 3;
+        sender.force_flit('{FMT_R3R3});
+        #200;
+      end
       unfill_channel(sender, receiver);
     end
 
@@ -843,6 +900,7 @@ module aegaeon_fcp_tb;
     settle(8000.0, "settle_reset");
     expect_register("status_after_reset", REG_STATUS, 32'h0000_0005, 32'h0000_003F);
     overlapping_resets(victim, survivor);
+    reset_with_single_entries(victim, survivor);
   endtask
 
   task automatic set_reset(input link_agent agent, input bit level);
@@ -887,6 +945,44 @@ module aegaeon_fcp_tb;
     quiet_traffic();
     settle(8000.0, "settle_reset");
     expect_register("status_after_reset", REG_STATUS, 32'h0000_0005, 32'h0000_003F);
+  endtask
+
+  // One entry of channel 1 in each bank of the queue towards the domain being reset. The entries are
+  // never read, so the drain has to return their credits one entry at a time.
+  task automatic reset_with_single_entries(input link_agent victim, input link_agent survivor);
+    realtime limit;
+    settle(8000.0, "settle_reset");
+    victim.withhold[1] = 1;
+    survivor.enqueue(1, victim.block_holds(1));
+    limit = $realtime + 4000.0;
+    while (victim.block_holds(1) > 0 && $realtime < limit) #20;
+    check("single_entries_held", victim.block_holds(1) == 0,
+          $sformatf("block still holds %0d credits of channel 1 from the %s peer", victim.block_holds(1), victim.name));
+
+    edge_of(survivor);
+    survivor.flit_heads_max = 1;
+    survivor.force_flit('{FMT_S1X4});
+    survivor.force_flit('{FMT_S1X4});
+    survivor.enqueue(1, 2);
+    limit = $realtime + 2000.0;
+    while ((survivor.pending_messages() > 0 || survivor.replay_buffer.size() > 0) && $realtime < limit) #10;
+    survivor.flit_heads_max = 0;
+    #100;
+
+    score_mark_optional();
+    set_reset(victim, 0);
+    victim.enter_hold();
+    #200;
+    edge_of(victim);
+    victim.release_request = 1;
+    victim.release_probe = 1;
+    if (victim.side == WEST) @(posedge sw_clk);
+    else @(posedge dev_clk);
+    set_reset(victim, 1);
+    limit = $realtime + 4000.0;
+    while (!victim.alive && $realtime < limit) #10;
+    check("link_restart", victim.alive, $sformatf("%s link did not restart within 4 us", victim.name));
+    settle(8000.0, "settle_reset");
   endtask
 
   task automatic threshold_gap(input link_agent agent, input int threshold, output longint gap);
