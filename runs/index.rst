@@ -116,3 +116,15 @@ Hold, overflow and DRC are not measured before routing.
      - 218,092
      - 43,605 with macros
      - 07_unit_rework
+   * - 9
+     - 122707c (run 5's placement)
+     - clock trees, repair, shift hold pass
+     - -547 / not read
+     - -587 / not read
+     - 4,113
+     - SS +5.9 (sw_clk), +14.6 (dev_clk); FF +5.0
+     - not run
+     - not run
+     - 233,723
+     - not read
+     - 08_clock_tree
