@@ -47,7 +47,7 @@ blue, macros in orange, the keep-out hatched in red.
 | utilization at floorplan | 52% | 51.9% | run 3, floorplan check | met |
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 211,968 after synthesis, 218,092 after repair | run 8 | open |
 | scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 5's stitched netlist; the broken-chain netlist fails on its chain alone | `make scan-sim`, `make scan-sim-negative` | met on a placed netlist, not on a routed one |
-| controller simulation, 200 requests | two full pulses, no runt | passed on a development netlist of the full top, not yet on the final netlist | `make occ-sim` | open |
+| controller simulation, 200 requests | two full pulses, no runt | PASS on the synthesized netlist of run 8: 200 requests on each controller, each with exactly two full-width pulses, no runt | `make occ-sim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
 | protocol models | no error, under five minutes each | both pass (1.55 M and 1.11 M states, 34 s and 14 s) | `make model` | met |
 
 ### Open
