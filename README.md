@@ -48,6 +48,7 @@ blue, macros in orange, the keep-out hatched in red.
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 211,968 after synthesis, 218,092 after repair | run 8 | open |
 | scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 5's stitched netlist; the broken-chain netlist fails on its chain alone | `make scan-sim`, `make scan-sim-negative` | met on a placed netlist, not on a routed one |
 | controller simulation, 200 requests | two full pulses, no runt | PASS on the synthesized netlist of run 8: 200 requests on each controller, each with exactly two full-width pulses, no runt | `make occ-sim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
+| four-state reset simulation (Icarus) | no control output unknown after reset | PASS on the synthesized netlist of run 8: every control output known within 64 cycles of its clock after release | `make reset-xsim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
 | protocol models | no error, under five minutes each | both pass (1.55 M and 1.11 M states, 34 s and 14 s) | `make model` | met |
 
 ### Open
@@ -75,6 +76,11 @@ blue, macros in orange, the keep-out hatched in red.
   is low, so it captures more than once before the link domains' pulses. It needs a gate of its own.
 - Routing, fill, GDS and every sign-off check past `lock`, `design`, `bench`, `mutants`, `coverage` and the
   early constraint checks have not been run on the full netlist. RTL freeze is not declared.
+- Five mutants of the last draw survive. For three, no input can show them: a credit balance bit for values
+  of 128 and more where the balance never passes 24, the saturation constant of dev_tx's held credits where the
+  sum never passes 32, and the unpacker's header overrun term, which only matters for a flit that also
+  overran its credits and is rejected for that. One adds SRAM reads on idle cycles that no output uses, and one
+  releases the register domain's reset an apb_clk edge early, a cycle that the specification does not fix.
 - The design is flat, so there is no flat-timing check across levels.
 - Every miss above stands in `signoff/pending`.
 
