@@ -76,7 +76,8 @@ blue, macros in orange, the keep-out hatched in red.
   is low, so it captures more than once before the link domains' pulses. It needs a gate of its own.
 - Routing, fill, GDS and every sign-off check past `lock`, `design`, `bench`, `mutants`, `coverage` and the
   early constraint checks have not been run on the full netlist. RTL freeze is not declared.
-- Five mutants of the last draw survive. For three, no input can show them: a credit balance bit for values
+- Five mutants of the last draw survive. For three, reasoning and a probe over all runs say that no input can
+  show them, with no proof yet: a credit balance bit for values
   of 128 and more where the balance never passes 24, the saturation constant of dev_tx's held credits where the
   sum never passes 32, and the unpacker's header overrun term, which only matters for a flit that also
   overran its credits and is rejected for that. One adds SRAM reads on idle cycles that no output uses, and one
