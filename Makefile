@@ -3,14 +3,16 @@
 SIGNOFF_CONFIG := signoff/aegaeon_fcp.toml
 JOBS ?= 8
 
-.PHONY: all test bench mutants coverage early floorplan-check picture clean
+.PHONY: all test bench mutants coverage early floorplan-check picture signoff clean
 
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
 include model/Makefile.model
 include checks/checks.mk
 include checks/scan_shift/scan_shift.mk
+include checks/clock_tree/clock_tree.mk
 
 test: bench
 
@@ -32,6 +34,20 @@ floorplan-check: build/aegaeon_fcp/5_gpl.odb
 # layout picture of the placed design, committed with the run records
 picture: build/aegaeon_fcp/5_gpl.odb
 	openroad -no_init -python -exit flow/layout_png.py build/aegaeon_fcp/5_gpl.odb runs/placed.png 600
+
+# Everything from a clean checkout to GDS, the sign-off command, and the project's own checks on the final
+# views. Every step runs even after a failure, and the target fails if any did.
+FINAL_NETLIST := build/aegaeon_fcp/final.v
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) clock-check CLOCK_ODB=build/aegaeon_fcp/final.odb || status=1; \
+	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) occ-sim NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) reset-xsim NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/aegaeon_fcp build/signoff

@@ -1,0 +1,100 @@
+source flow/settings.tcl
+set database $::env(CLOCK_ODB)
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set result $::env(CLOCK_RESULT)
+
+read_db $database
+suppress_message STA 1212
+foreach lib [kit_libs $corner] {
+    read_liberty $lib
+}
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+source checks/clock_tree/sinks.tcl
+
+# domain: root cell and the clock that reaches it in each mode
+set domains {
+    sw       {u_occ_sw.mode_mux.mux {func sw_clk shift scan_clk capture sw_clk}}
+    dev      {u_occ_dev.mode_mux.mux {func dev_clk shift scan_clk capture dev_clk}}
+    register {u_apb_clock_mux.mux {func apb_clk shift scan_clk capture scan_clk}}
+}
+
+# The late arrival of the rising edge at the pin, from either edge of the clock, less that edge's time.
+proc latency {pin clock} {
+    set latest ""
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name edge] || $name ne $clock} {
+            continue
+        }
+        set time [expr {[$path arrival] - [[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]}]
+        if {$latest eq "" || $time > $latest} {
+            set latest $time
+        }
+    }
+    $paths finish
+    return $latest
+}
+
+sta::worst_slack_cmd max
+set file [open $result w]
+dict for {domain spec} $domains {
+    lassign $spec root clocks
+    set clock [dict get $clocks $mode]
+    if {[sta::find_clock $clock] eq "NULL"} {
+        error "$mode.sdc defines no clock $clock"
+    }
+    set sinks [clock_sinks $root]
+    set times {}
+    set unreached 0
+    set early ""
+    set late ""
+    foreach iterm $sinks {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "the timer has no pin $name"
+        }
+        set time [latency $pin $clock]
+        if {$time eq ""} {
+            incr unreached
+            continue
+        }
+        if {$early eq "" || $time < [lindex $early 0]} {
+            set early [list $time $name]
+        }
+        if {$late eq "" || $time > [lindex $late 0]} {
+            set late [list $time $name]
+        }
+    }
+    if {$late eq ""} {
+        puts $file [format "domain %s %s %s %s %d %d - - - -" $domain $mode $corner $clock [llength $sinks] $unreached]
+        continue
+    }
+    puts $file [format "domain %s %s %s %s %d %d %.1f %.1f %s %s" $domain $mode $corner $clock [llength $sinks] $unreached \
+        [expr {[lindex $early 0] * 1e12}] [expr {[lindex $late 0] * 1e12}] [lindex $early 1] [lindex $late 1]]
+}
+
+# cells by threshold flavour, without taps, fill and decap
+set total 0
+set low 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr low
+    }
+}
+puts $file "cells $low $total"
+close $file

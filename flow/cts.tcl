@@ -1,0 +1,328 @@
+source flow/settings.tcl
+set_thread_count $threads
+set block_input $build_dir/6_dpl.odb
+
+# Setup is judged at SS and hold at FF, so both corners are loaded. The design has no generated clock, whose
+# latency would mix the corners in one session.
+read_db $block_input
+suppress_message STA 1212
+define_corners slow fast
+foreach lib [kit_libs SS] {
+    read_liberty -corner slow $lib
+}
+foreach lib [kit_libs FF] {
+    read_liberty -corner fast $lib
+}
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# The platform estimates clock wires at 51 ohm/um, which is far above the M5 and M6 trunks the router gives them.
+set clock_wire_layer M5
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# clock domains: root cell, link port, scan port
+set domains {
+    sw       {u_occ_sw.mode_mux.mux sw_clk scan_clk}
+    dev      {u_occ_dev.mode_mux.mux dev_clk scan_clk}
+    register {u_apb_clock_mux.mux apb_clk scan_clk}
+}
+
+proc root_net {root} {
+    set inst [$::block findInst $root]
+    if {$inst eq "NULL"} {
+        error "clock root $root is not in the design"
+    }
+    return [[$inst findITerm Y] getNet]
+}
+
+# Register and macro clock pins below a net, through clock gates and buffers.
+proc clock_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} {
+                lappend sinks $iterm
+            } elseif {[string match ICG* [$master getName]]} {
+                lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+            } elseif {[$master isSequential]} {
+                lappend sinks $iterm
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc port_xy {name} {
+    set box [[$::block findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# controller placement
+# The port leg and the tree below the root add up, so each controller goes where the longer of its two port
+# legs plus the Manhattan reach to its farthest sink is least. That reach needs only the extremes of x+y and x-y.
+set core [$block getCoreArea]
+set step [expr {$dbu * 2}]
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {round($macro_halo * $dbu)}]
+        lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set controller_report [open $build_dir/reports/7_cts_controllers.txt w]
+puts $controller_report [format "%-9s %6s %16s %16s %10s %10s %10s" domain sinks "before (um)" "after (um)" "port (um)" "reach (um)" "sum (um)"]
+dict for {domain spec} $domains {
+    lassign $spec root link_port scan_port
+    set sinks [clock_sinks [root_net $root]]
+    if {![llength $sinks]} {
+        error "clock root $root reaches no register"
+    }
+    set sums {}
+    set differences {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
+    }
+    set sum_low [tcl::mathfunc::min {*}$sums]
+    set sum_high [tcl::mathfunc::max {*}$sums]
+    set difference_low [tcl::mathfunc::min {*}$differences]
+    set difference_high [tcl::mathfunc::max {*}$differences]
+    set ports [list [port_xy $link_port] [port_xy $scan_port]]
+
+    set best ""
+    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+        for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+            set blocked 0
+            foreach box $obstacles {
+                lassign $box x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {$blocked} {
+                continue
+            }
+            set reach [expr {max($x + $y - $sum_low, $sum_high - $x - $y, $x - $y - $difference_low, $difference_high - $x + $y)}]
+            set leg [expr {max([distance [list $x $y] [lindex $ports 0]], [distance [list $x $y] [lindex $ports 1]])}]
+            if {$best eq "" || $leg + $reach < [lindex $best 0]} {
+                set best [list [expr {$leg + $reach}] $x $y $leg $reach]
+            }
+        }
+    }
+    lassign $best cost target_x target_y leg reach
+
+    # The controller's cells, and the clock inverters that serve them alone.
+    set prefix [lindex [split $root .] 0]
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[string match $prefix.* [$inst getName]]} {
+            lappend moved $inst
+        }
+    }
+    foreach port [list $link_port $scan_port] {
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getName] in [lmap cell $moved { $cell getName }] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            set own 1
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {$load ne $output && ![string match $prefix.* [[$load getInst] getName]]} {
+                        set own 0
+                    }
+                }
+            }
+            if {$own} {
+                lappend moved $inst
+            }
+        }
+    }
+    # The cells on the clock path through the controller take the SLVT flavour, which is ahead of every sink.
+    foreach inst $moved {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(ICG|OR2|AO22)\S*_ASAP7_75t_(L|R)$} $master]} {
+            $inst swapMaster [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
+        }
+    }
+    set root_box [[$block findInst $root] getBBox]
+    set before [format "%.1f,%.1f" [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+    foreach inst $moved {
+        $inst setLocation $target_x $target_y
+        $inst setPlacementStatus PLACED
+    }
+    puts $controller_report [format "%-9s %6d %16s %16s %10.1f %10.1f %10.1f" $domain [llength $sinks] $before \
+        [format "%.1f,%.1f" [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}]] \
+        [expr {$leg / double($dbu)}] [expr {$reach / double($dbu)}] [expr {$cost / double($dbu)}]]
+}
+close $controller_report
+detailed_placement
+check_placement
+
+# The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so their clock
+# pins leave the nets here and join the register tree once it is built.
+set macro_clocks {}
+dict for {domain spec} $domains {
+    set root [root_net [lindex $spec 0]]
+    foreach iterm [$root getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_clocks [list $domain $iterm]
+            $iterm disconnect
+        }
+    }
+}
+
+# tree
+read_sdc constraints/func.sdc
+set root_buffer BUFx16f_ASAP7_75t_SL
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# The tree builder finds no physical cell for its dummy loads here (CTS-0118), so it balances without them.
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+
+# The tree builder leaves the wire from each clock pin to its first buffer bare.
+repair_clock_nets
+
+# Each macro clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf
+# buffer of its domain, so that it sees the clock as the flops do. Hung on the leaf net itself, a pin up to
+# 70 um away lagged the flops by up to 80 ps.
+proc leaf_buffers {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            set leaf 0
+            foreach load [$output getITerms] {
+                set master [[$load getInst] getMaster]
+                if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+                    set leaf 1
+                }
+            }
+            if {$leaf} {
+                lappend leaves [$iterm getInst]
+            } else {
+                lappend pending $output
+            }
+        }
+    }
+    return $leaves
+}
+set macro_buffer [[ord::get_db] findMaster $root_buffer]
+set macro_report [open $build_dir/reports/7_cts_macro_clocks.txt w]
+set count 0
+foreach entry $macro_clocks {
+    lassign $entry domain iterm
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach buffer [leaf_buffers [root_net [lindex [dict get $domains $domain] 0]]] {
+        set gap [distance [$buffer getLocation] [list $pin_x $pin_y]]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+            set nearest [list $gap $buffer]
+        }
+    }
+    if {$nearest eq ""} {
+        error "no leaf buffer of the $domain tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign $nearest gap leaf
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
+    set net [odb::dbNet_create $block clknet_macro_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr count
+    puts $macro_report [format "%-8s %-60s %-40s %6.1f um" $domain [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+        [$leaf getName] [expr {$gap / double($dbu)}]]
+}
+close $macro_report
+detailed_placement
+
+# timing with the tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew
+
+# The packers miss setup by over 500 ps, which no sizing reaches, so repair takes the worst endpoint alone.
+# A pass over a fifth of the failing endpoints had not moved the worst slack after 15 minutes, and with the
+# worst endpoint alone the repair still went on through the others for over 10 minutes.
+repair_timing -setup -repair_tns 0 -max_passes 30 -max_iterations 100 -skip_last_gasp -verbose
+
+# Hold is repaired with scan_en free, so that the shift paths from each flop's QN to the next SI are timed on
+# the domain clocks. scan_mode stays held, because free it would let each link clock reach its flops through
+# both inputs of the controller's multiplexer, and every hold check would carry the difference as skew. The
+# shift mode gets a hold pass of its own afterwards.
+set hold_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement
+global_connect
+
+# worst slack of each clock at each corner
+set report [open $build_dir/reports/7_cts_timing.txt w]
+puts $report "7_cts func before the shift hold pass, 5% OCV, placement parasitics"
+puts $report [format "%-10s %-6s %12s %12s" clock corner "setup (ps)" "hold (ps)"]
+foreach group [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    foreach corner {slow fast} {
+        set slacks {}
+        foreach side {max min} {
+            set path [find_timing_paths -path_group $group -path_delay $side -corner $corner -group_path_count 1]
+            lappend slacks [expr {[llength $path] ? [format %.1f [sta::time_sta_ui [[lindex $path 0] slack]]] : "-"}]
+        }
+        puts $report [format "%-10s %-6s %12s %12s" $group $corner {*}$slacks]
+    }
+}
+close $report
+
+write_db $build_dir/7_cts_tree.odb

@@ -1,0 +1,36 @@
+source flow/settings.tcl
+set_thread_count $threads
+set reports $build_dir/reports
+read_db $build_dir/8_grt.odb
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route -droute_end_iter 64 -output_drc $reports/9_drt_drc.rpt -verbose 1
+
+# markers by rule and layer
+set counts [dict create]
+set file [open $reports/9_drt_drc.rpt]
+set rule ""
+set markers 0
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> rule]} {
+        incr markers
+        continue
+    }
+    if {$rule ne "" && [regexp {^\s*bbox = .* on Layer (\S+)} $line -> layer]} {
+        dict incr counts "$rule $layer"
+        set rule ""
+    }
+}
+close $file
+set total [tcl::mathop::+ 0 {*}[dict values $counts]]
+if {$total != $markers} {
+    error "read $total of the $markers markers in the router's report"
+}
+set report [open $reports/9_drt.txt w]
+puts $report "detailed route of 8_grt.odb, $total markers after the last iteration"
+dict for {key count} $counts {
+    puts $report [format "%-40s %6d" $key $count]
+}
+close $report
+
+write_db $build_dir/9_drt.odb

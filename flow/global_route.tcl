@@ -1,0 +1,183 @@
+source flow/settings.tcl
+set_thread_count $threads
+set block_input $build_dir/7_cts.odb
+set reports $build_dir/reports
+
+read_db $block_input
+suppress_message STA 1212
+define_corners slow fast
+foreach lib [kit_libs SS] {
+    read_liberty -corner slow $lib
+}
+foreach lib [kit_libs FF] {
+    read_liberty -corner fast $lib
+}
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# routing resources
+# M2 carries half its tracks in demand, and M3 over 40%, before any adjustment. With the platform's 0.25 on
+# every layer the router still overflowed, and each of its extra passes took about 3 minutes, so only a tenth
+# is kept back here.
+set layer_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc route_summary {text} {
+    set lines {}
+    foreach line [split $text \n] {
+        if {[regexp {^(Layer|-{5}|M\d|Total)} [string trim $line]]} {
+            lappend lines $line
+        }
+    }
+    return $lines
+}
+
+proc total_overflow {text} {
+    foreach line [split $text \n] {
+        if {[regexp {^\s*Total\s+(.*)$} $line -> fields]} {
+            return [lindex $fields end]
+        }
+    }
+    error "no total overflow in the router's summary"
+}
+
+set guides $build_dir/8_grt.guide
+tee -variable first_route [list global_route -allow_congestion -verbose -congestion_iterations 10 \
+    -congestion_report_file $reports/8_grt_congestion_first.rpt -guide_file $guides]
+estimate_parasitics -global_routing
+
+# worst slack of each clock at each corner
+proc clock_slacks {} {
+    set lines {}
+    foreach group [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        foreach corner {slow fast} {
+            set slacks {}
+            foreach side {max min} {
+                set path [find_timing_paths -path_group $group -path_delay $side -corner $corner -group_path_count 1]
+                lappend slacks [expr {[llength $path] ? [format %.1f [sta::time_sta_ui [[lindex $path 0] slack]]] : "-"}]
+            }
+            lappend lines [format "%-10s %-6s %12s %12s" $group $corner {*}$slacks]
+        }
+    }
+    return $lines
+}
+set before_repair [clock_slacks]
+
+# repair on routed parasitics
+# Slew and load were repaired before the tree. A repair_design here had reported no progress after
+# 20 minutes, so only timing is repaired. Hold is repaired with scan_en free for the shift paths and scan_mode
+# held, as after the tree, and setup takes the worst endpoint alone.
+set hold_margin 5
+global_route -start_incremental
+repair_timing -setup -repair_tns 0 -max_passes 30 -max_iterations 100 -skip_last_gasp -verbose
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+tee -variable second_route [list global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports/8_grt_congestion.rpt]
+write_guides $guides
+grt::write_segments $build_dir/8_grt.segments
+estimate_parasitics -global_routing -spef_file $build_dir/8_grt.spef
+set after_repair [clock_slacks]
+
+# antennas
+repair_antennas
+check_antennas -report_file $reports/8_grt_antennas.txt
+global_connect
+
+# regions: the queue columns of the spine, and the device replay stack
+set regions [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match fakeregfile_* $master]} {
+        set region spine
+    } elseif {$master eq "fakeram7_64x256"} {
+        set region device_replay
+    } else {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[dict exists $regions $region]} {
+        lassign [dict get $regions $region] x1 y1 x2 y2
+        dict set regions $region [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+            [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    } else {
+        dict set regions $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Nets whose guides cross a region from west to east on each layer, and nets with any guide over it.
+set crossing [dict create]
+set over [dict create]
+set file [open $guides]
+set net ""
+while {[gets $file line] >= 0} {
+    if {[llength $line] == 1 && $line ni {( )}} {
+        set net $line
+        continue
+    }
+    if {[llength $line] != 5} {
+        continue
+    }
+    lassign $line x1 y1 x2 y2 layer
+    dict for {region box} $regions {
+        lassign $box left bottom right top
+        if {$x1 >= $right || $x2 <= $left || $y1 >= $top || $y2 <= $bottom} {
+            continue
+        }
+        dict set over $region $layer $net 1
+        if {$x1 <= $left && $x2 >= $right} {
+            dict set crossing $region $layer $net 1
+        }
+    }
+}
+close $file
+
+set report [open $reports/8_grt.txt w]
+puts $report "global route of [file tail $block_input], layer adjustments $layer_adjustments"
+puts $report ""
+puts $report "first route"
+puts $report [join [route_summary $first_route] \n]
+puts $report ""
+puts $report "after repair"
+puts $report [join [route_summary $second_route] \n]
+puts $report ""
+puts $report [format "overflow: %s first, %s after repair" [total_overflow $first_route] [total_overflow $second_route]]
+dict for {region box} $regions {
+    lassign [lmap value $box { expr {$value / double($dbu)} }] left bottom right top
+    puts $report ""
+    puts $report [format "%s: %.1f to %.1f um east, %.1f to %.1f um north" $region $left $right $bottom $top]
+    puts $report [format "%-6s %12s %14s %16s %10s" layer "nets over" "nets crossing" "tracks across" usage]
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set nets_over [expr {[dict exists $over $region $layer] ? [dict size [dict get $over $region $layer]] : 0}]
+        set nets_crossing [expr {[dict exists $crossing $region $layer] ? [dict size [dict get $crossing $region $layer]] : 0}]
+        set tracks "-"
+        set usage "-"
+        if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+            set tracks [expr {int(($top - $bottom) / ([$tech_layer getPitchY] / double($dbu)))}]
+            set usage [format "%.0f%%" [expr {100.0 * $nets_crossing / $tracks}]]
+        }
+        puts $report [format "%-6s %12d %14d %16s %10s" $layer $nets_over $nets_crossing $tracks $usage]
+    }
+}
+puts $report ""
+puts $report "func, 5% OCV, global route parasitics"
+puts $report [format "%-10s %-6s %12s %12s" clock corner "setup (ps)" "hold (ps)"]
+puts $report "before repair"
+puts $report [join $before_repair \n]
+puts $report "after repair"
+puts $report [join $after_repair \n]
+close $report
+
+write_db $build_dir/8_grt.odb
