@@ -64,3 +64,27 @@ their sinks, or the link clock pins moved toward them.
 Not run. Routing parasitics, so the figures above are from placement estimates. The scan_out paths of this
 database still read as failing in func mode, because the scan_out gates and the scan_in case analysis came in
 later commits.
+
+Global routing
+--------------
+
+Run 10 took run 9's database into ``flow/global_route.tcl``. With layer adjustments of 0.45 on M2, 0.3 on M3
+and 0.25 above, and then 0.25 on every layer, the router still had overflow after its first pass and needed
+about three minutes for each further pass, so both tries were stopped. With 0.1 on every layer the first route
+took 20 to 23 minutes:
+
+.. code-block:: text
+
+   overflow 948: M6 678, M4 248, M2 18, M5 4
+   all at x 160 to 220 um, y 0 to 140 um
+
+which is the south end of the macro spine, between the queue columns. repair_design on the routing estimate
+made no progress in 20 minutes and was taken out of the script, and the hold repair that followed (3,744
+endpoints, worst -220 ps at an SI pin, against +5 ps with placement estimates after the tree) had not finished
+after 40 minutes and was stopped. The stage peaked at about 6.2 GB.
+
+Diagnosis. The congestion sits where the queue columns meet the packers and unpackers, so it is a floorplan
+matter (channel width between the columns, the spine's crossings on M6) rather than one of router settings.
+Detailed routing, fill and the GDS of the full design were not run; the back-end stages have run from clock
+tree to GDS only on a 3,100-cell stand-in with the same controllers, clock gates and a pair of register
+files, where detailed routing ended with no DRC marker.

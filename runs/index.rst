@@ -128,3 +128,15 @@ Hold, overflow and DRC are not measured before routing.
      - 233,723
      - not read
      - 08_clock_tree
+   * - 10
+     - 122707c (run 9's tree)
+     - global route, stopped in hold repair
+     - not read
+     - not read
+     - not read
+     - -220 ps before repair, global-route estimate
+     - 948 (M6 678, M4 248, M2 18, M5 4)
+     - not run
+     - not read
+     - not read
+     - 08_clock_tree

@@ -39,7 +39,8 @@ blue, macros in orange, the keep-out hatched in red.
 | setup, func and capture, SS, 5% OCV, placed | slack >= -44 ps (sw_clk), -50 ps (dev_clk) at placement | best sw_clk -290 ps, dev_clk -324 ps (run 6); -377 ps and -423 ps in run 8 | runs 6 and 8, after repair and detailed placement | open |
 | setup, shift | slack >= 0 | scan_clk +3,993 ps | run 8, after repair and detailed placement | met at placement |
 | constraints in every mode (`signoff run --early`) | sdc, constrained, exceptions, taps | all pass: sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, taps 2 of 2 | run 8's stitched database with the constraints of commit 3bf160e | met |
-| hold at SS and FF | slack >= 0 | not measured after routing | | open |
+| hold at SS and FF | slack >= 0 | after the tree with placement estimates: +5.9 ps (sw_clk), +14.6 ps (dev_clk) at SS, +5.0 ps at FF, for 10,878 hold buffers; -220 ps at an SI pin with global-route estimates before repair | runs 9 and 10 | open |
+| global routing | no overflow | 948 overflows at the south end of the spine | run 10 | open |
 | insertion per domain, every mode and corner | 350 ps | SS: sw_clk 487 to 519 ps, dev_clk 490 to 548 ps; register domain at most 213 ps | own clock check on run 5's netlist after the tree (`make clock-check`) | open |
 | skew per domain, every mode and corner | 80 ps | 75 to 93 ps in the link domains, under 6 ps in the register domain | same | open |
 | SLVT share | at most 28% of cells | 12.4% after the tree | same | met so far |
@@ -74,8 +75,11 @@ blue, macros in orange, the keep-out hatched in red.
   assertion yet.
 - In capture mode the register domain takes scan_clk through its plain test mux on every cycle while scan_en
   is low, so it captures more than once before the link domains' pulses. It needs a gate of its own.
-- Routing, fill, GDS and every sign-off check past `lock`, `design`, `bench`, `mutants`, `coverage` and the
-  early constraint checks have not been run on the full netlist. RTL freeze is not declared.
+- Global routing of run 5's placement with its clock trees left 948 overflows at the south end of the macro
+  spine (M6 and M4, between the queue columns), and its hold repair was stopped after 40 minutes (runs 9 and
+  10). Detailed routing, fill and GDS have run only on a small stand-in design, so every sign-off check past
+  `lock`, `design`, `bench`, `mutants`, `coverage` and the early constraint checks is still to run on the full
+  netlist. RTL freeze is not declared.
 - Five mutants of the last draw survive. For three, reasoning and a probe over all runs say that no input can
   show them, with no proof yet: a credit balance bit for values
   of 128 and more where the balance never passes 24, the saturation constant of dev_tx's held credits where the
