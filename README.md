@@ -23,7 +23,7 @@ the project's own OpenROAD Tcl stages under make.
 
 The block is not signed off. The bench passes every run and the mutants and coverage checks pass, but placed
 timing is far from the targets, the netlist is four times its planned size, and the flow has reached the clock
-tree on an earlier netlist only. Figures name their source: the bench, mutants and coverage figures come from
+tree and a global route with overflow, on an earlier netlist only. Figures name their source: the bench, mutants and coverage figures come from
 the commits named, and the flow figures from the runs of the run records (`runs/index.rst`). The picture above is
 drawn by `flow/layout_png.py` from run 8's database after repair and detailed placement: cell density in
 blue, macros in orange, the keep-out hatched in red.
@@ -45,7 +45,7 @@ blue, macros in orange, the keep-out hatched in red.
 | skew per domain, every mode and corner | 80 ps | 75 to 93 ps in the link domains, under 6 ps in the register domain | same | open |
 | SLVT share | at most 28% of cells | 12.4% after the tree | same | met so far |
 | static IR drop | 3% per rail | not run | | open |
-| utilization at floorplan | 52% | 51.9% | run 3, floorplan check | met |
+| utilization at floorplan | 52% | 52.1% | `make floorplan-check` on a clean clone of commit 3bf160e | met |
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 211,968 after synthesis, 218,092 after repair | run 8 | open |
 | scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 5's stitched netlist; the broken-chain netlist fails on its chain alone | `make scan-sim`, `make scan-sim-negative` | met on a placed netlist, not on a routed one |
 | controller simulation, 200 requests | two full pulses, no runt | PASS on the synthesized netlist of run 8: 200 requests on each controller, each with exactly two full-width pulses, no runt | `make occ-sim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
