@@ -344,10 +344,12 @@ These figures are from run 3 of the run records (commit dbd49f5). The synthesize
 The keep-out is a hard placement blockage and an obstruction on every routing layer, and the rows under it are
 cut. The macros form a spine anchored to the keep-out's west edge. The device replay stack (two
 ``fakeram7_64x256``, MY) stands on the keep-out's west edge above it, with its pins facing east to the device
-link logic. West of it, separated by 12 um channels, stand the W2E header column and the W2E data column
-(MY, pins east toward the dev_clk reader), then the E2W data and header columns (R0, pins west toward the
-sw_clk reader), then the host replay pair (R0 and MY, pins facing each other across a channel). The west band
-beyond them holds the host link logic. The macro columns start on the south edge of the core, and each macro's
+link logic. West of it stand the W2E header column, 12 um away, and the W2E data column (MY, pins east toward
+the dev_clk reader), then the E2W data and header columns (R0, pins west toward the sw_clk reader), then the
+host replay pair (R0 and MY, pins facing each other across a 12 um channel). Where a column's pins face the back
+of the next column, the channel is 24 um wide, because all of that column's pins (about 850) leave through it or
+cross the next column on M6. At 8 and 12 um these channels overflowed in global routing (run 10). The west band
+beyond the spine holds the host link logic. The macro columns start on the south edge of the core, and each macro's
 y position is kept on the M4 track pitch so that its pins lie on tracks.
 
 Pins are placed by interface: the host link and sw_clk on the west edge on M4 and M6, receive pins to the

@@ -1,10 +1,14 @@
 source flow/settings.tcl
-set_thread_count $threads
+# Detailed routing is most of the back end's time, so it takes more of the machine than the other stages.
+set route_threads 12
+set_thread_count $route_threads
 set reports $build_dir/reports
 read_db $build_dir/8_grt.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -droute_end_iter 64 -output_drc $reports/9_drt_drc.rpt -verbose 1
+# The iterations are bounded so that a congested block ends in a known time, with its markers reported.
+set end_iteration 20
+detailed_route -droute_end_iter $end_iteration -output_drc $reports/9_drt_drc.rpt -verbose 1
 
 # markers by rule and layer
 set counts [dict create]

@@ -52,7 +52,8 @@ proc total_overflow {text} {
 set guides $build_dir/8_grt.guide
 tee -variable first_route [list global_route -allow_congestion -verbose -congestion_iterations 10 \
     -congestion_report_file $reports/8_grt_congestion_first.rpt -guide_file $guides]
-estimate_parasitics -global_routing
+grt::write_segments $build_dir/8_grt.segments
+estimate_parasitics -global_routing -spef_file $build_dir/8_grt.spef
 
 # worst slack of each clock at each corner
 proc clock_slacks {} {
@@ -69,26 +70,11 @@ proc clock_slacks {} {
     }
     return $lines
 }
-set before_repair [clock_slacks]
+set route_slacks [clock_slacks]
 
-# repair on routed parasitics
-# Slew and load were repaired before the tree. A repair_design here had reported no progress after
-# 20 minutes, so only timing is repaired. Hold is repaired with scan_en free for the shift paths and scan_mode
-# held, as after the tree, and setup takes the worst endpoint alone.
-set hold_margin 5
-global_route -start_incremental
-repair_timing -setup -repair_tns 0 -max_passes 30 -max_iterations 100 -skip_last_gasp -verbose
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-check_placement
-tee -variable second_route [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $reports/8_grt_congestion.rpt]
-write_guides $guides
-grt::write_segments $build_dir/8_grt.segments
-estimate_parasitics -global_routing -spef_file $build_dir/8_grt.spef
-set after_repair [clock_slacks]
+# Timing is not repaired on the routing estimate. On this netlist a repair_design there made no progress in 20
+# minutes and the hold repair under incremental routing had not finished after 40, so the tree stage's repair
+# on placement parasitics stands until a post-route repair.
 
 # antennas
 repair_antennas
@@ -149,10 +135,7 @@ puts $report ""
 puts $report "first route"
 puts $report [join [route_summary $first_route] \n]
 puts $report ""
-puts $report "after repair"
-puts $report [join [route_summary $second_route] \n]
-puts $report ""
-puts $report [format "overflow: %s first, %s after repair" [total_overflow $first_route] [total_overflow $second_route]]
+puts $report [format "overflow: %s" [total_overflow $first_route]]
 dict for {region box} $regions {
     lassign [lmap value $box { expr {$value / double($dbu)} }] left bottom right top
     puts $report ""
@@ -174,10 +157,7 @@ dict for {region box} $regions {
 puts $report ""
 puts $report "func, 5% OCV, global route parasitics"
 puts $report [format "%-10s %-6s %12s %12s" clock corner "setup (ps)" "hold (ps)"]
-puts $report "before repair"
-puts $report [join $before_repair \n]
-puts $report "after repair"
-puts $report [join $after_repair \n]
+puts $report [join $route_slacks \n]
 close $report
 
 write_db $build_dir/8_grt.odb

@@ -1,7 +1,9 @@
 set macro_channel 12.0
 set macro_gap 2.0
 set stack_top_gap 2.4
-set host_pair_gap 7.9
+# A column whose pins face the back of the next column sends all its pins up that channel or over the next column
+# on M6. At 8 and 12 um, with about 850 pins a column, global routing overflowed M4 and M6 there, so these channels are wider.
+set pin_channel 24.0
 set macro_y_step 0.048
 
 # macro groups by master and by the direction named in the instance path
@@ -67,17 +69,17 @@ if {$stack_bottom < $keepout_y + $macro_halo} {
 set column_width [lindex [macro_size [lindex [dict get $groups w2e_header] 0]] 0]
 set x [snap [expr {$stack_x - $macro_channel - $column_width}] $site_width]
 set top [place_column [dict get $groups w2e_header] $x MY]
-set x [snap [expr {$x - $macro_channel - $column_width}] $site_width]
+set x [snap [expr {$x - $pin_channel - $column_width}] $site_width]
 set top [expr {max($top, [place_column [dict get $groups w2e_data] $x MY])}]
 set x [snap [expr {$x - $macro_gap - $column_width}] $site_width]
 set top [expr {max($top, [place_column [dict get $groups e2w_data] $x R0])}]
-set x [snap [expr {$x - $macro_channel - $column_width}] $site_width]
+set x [snap [expr {$x - $pin_channel - $column_width}] $site_width]
 set top [expr {max($top, [place_column [dict get $groups e2w_header] $x R0])}]
 
 # host replay pair, pins facing each other across a channel
 lassign [dict get $groups host_replay] host_west host_east
 set host_width [lindex [macro_size $host_east] 0]
-set x [snap [expr {$x - $host_pair_gap - $host_width}] $site_width]
+set x [snap [expr {$x - $pin_channel - $host_width}] $site_width]
 place_column [list $host_east] $x R0
 set x [snap [expr {$x - $macro_channel - $host_width}] $site_width]
 place_column [list $host_west] $x MY
