@@ -490,7 +490,10 @@ Reset of one domain
 
 Each of ``sw_rst_n``, ``dev_rst_n`` and ``apb_rst_n`` resets its own domain only. No port accepts a transfer
 while the logic behind it is in reset: received beats are ignored, ``*_tx_valid`` stays low, and
-``apb_pready`` stays low while the register domain is in reset.
+``apb_pready`` stays low while the register domain is in reset. After ``apb_rst_n`` rises, ``apb_pready``
+can first rise after the fourth rising edge of ``apb_clk``, so the first access that completes is one whose
+access phase includes the fifth edge. A rise of ``apb_rst_n`` within the synchronizer's setup window can add
+one edge.
 
 When one link domain is reset while the other stays up, the side that stays up finishes the flit it is
 sending and any line whose head it has sent, then stops reading the queue written by the domain in reset and

@@ -133,6 +133,9 @@ which bank holds its next entry. Each bank keeps a write and a read pointer for 
 twice its rows. The 24-entry pointers use the middle 24 codes of a 5-bit reflected Gray code, so every step
 and the wrap change one bit.
 
+A header bank is read only to fetch the next written entry of a channel that the packer has not yet issued,
+so the macros draw no read power while the packer is idle.
+
 Write rate
 ----------
 

@@ -290,6 +290,27 @@ module aegaeon_fcp_tb;
     apb_fall_at = $realtime;
   end
 
+  // register domain release
+  // pready must rise after exactly the fourth rising edge of apb_clk that follows the rise of apb_rst_n,
+  // so an access that reaches that edge in its access phase still waits. A release in the time step of
+  // a rising edge races the synchronizer's first flop, so only a release while apb_clk is low is judged.
+  int apb_release_edges = -1;
+
+  always @(posedge apb_rst_n) apb_release_edges = apb_clk ? -1 : 0;
+
+  always @(negedge apb_rst_n) apb_release_edges = -1;
+
+  always @(posedge apb_clk) if (apb_release_edges >= 0) apb_release_edges++;
+
+  always @(negedge apb_clk) begin
+    if (apb_release_edges >= 0 && (apb_pready || apb_release_edges > 4)) begin
+      check("apb_release_edge", apb_pready && apb_release_edges == 4,
+            $sformatf("pready %0d after %0d apb_clk edges since apb_rst_n rose, expected a rise after edge 4",
+                      apb_pready, apb_release_edges));
+      apb_release_edges = -1;
+    end
+  end
+
   // sequencing
   function automatic bit all_settled();
     return host.settled() && device.settled() && score_outstanding(W2E) == 0 && score_outstanding(E2W) == 0 &&
@@ -1006,6 +1027,7 @@ module aegaeon_fcp_tb;
     longint gap;
     logic [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h100, 12'h7F0, 12'hFFC};
     require("clear_meets_error");
+    require("apb_release_edge");
     bring_up();
 
     // every register after reset
