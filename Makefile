@@ -13,6 +13,7 @@ include model/Makefile.model
 include checks/checks.mk
 include checks/scan_shift/scan_shift.mk
 include checks/clock_tree/clock_tree.mk
+include checks/internal_checks/internal_checks.mk
 
 test: bench
 

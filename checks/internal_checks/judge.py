@@ -1,0 +1,89 @@
+import os
+import re
+import sys
+
+runs_file, log_dir = sys.argv[1], sys.argv[2]
+checkers = {"snoop_release_check": "snoop release check", "bank_read_check": "bank read check"}
+summary = {
+    "snoop release": re.compile(r"^(w2e|e2w) snoop release: (\d+) heads let go by the idle count, (\d+) too early$"),
+    "bank reads": re.compile(r"^(w2e|e2w) bank reads: (\d+), (\d+) without an entry to fetch$"),
+}
+assertion = re.compile(r"^\[(.*?)\] %Error: \S+ Assertion failed in (\S+?): (.*)$")
+
+
+def judge(name):
+    log = os.path.join(log_dir, name + ".log")
+    status_file = os.path.join(log_dir, name + ".status")
+    if not os.path.isfile(log) or not os.path.isfile(status_file):
+        return "no log or exit status", 0.0, {}
+    status, start, end = open(status_file).read().split()
+    status, seconds = int(status), float(end) - float(start)
+    lines = open(log, errors="replace").read().splitlines()
+
+    counts = {}
+    bench_lines = []
+    caught = []
+    errors = []
+    for line in lines:
+        matched = False
+        for kind, pattern in summary.items():
+            found = pattern.match(line)
+            if found:
+                counts[(kind, found.group(1))] = (int(found.group(2)), int(found.group(3)))
+                matched = True
+        found = assertion.match(line)
+        if found and any(module in found.group(2) for module in checkers):
+            checker = next(checkers[module] for module in checkers if module in found.group(2))
+            caught.append(f"stopped by the {checker} at {found.group(1)}: {found.group(3)}")
+        elif re.search(r"%(Error|Fatal)", line) and not (caught and "Verilog $stop" in line):
+            errors.append(line.strip())
+        if not matched and not line.startswith("- ") and line.strip():
+            bench_lines.append(line.strip())
+
+    if status == 124:
+        return f"timed out after {seconds:.0f} s", seconds, counts
+    if caught:
+        return caught[0], seconds, counts
+    if any(line.startswith("BENCH FAIL") for line in bench_lines):
+        return next(line for line in bench_lines if line.startswith("BENCH FAIL")), seconds, counts
+    if errors:
+        return errors[0], seconds, counts
+    if status != 0:
+        return f"exit status {status}", seconds, counts
+    if not bench_lines or bench_lines[-1] != "BENCH PASS":
+        return "no verdict, the last line is not BENCH PASS", seconds, counts
+    for kind in summary:
+        for direction in ("w2e", "e2w"):
+            if (kind, direction) not in counts:
+                return f"no {direction} {kind} summary", seconds, counts
+            if counts[(kind, direction)][1] != 0:
+                return f"{direction} {kind} counted a violation without an error", seconds, counts
+    return "PASS", seconds, counts
+
+
+runs = [line.strip() for line in open(runs_file) if line.strip()]
+failed = []
+totals = {}
+for plusargs in runs:
+    name = plusargs.replace("+", "").replace(" ", ",")
+    verdict, seconds, counts = judge(name)
+    if verdict != "PASS":
+        failed.append(name)
+    for key, (count, _) in counts.items():
+        totals[key] = totals.get(key, 0) + count
+    figures = ", ".join(f"{kind} {counts.get((kind, 'w2e'), ('-',))[0]}/{counts.get((kind, 'e2w'), ('-',))[0]}"
+                        for kind in summary)
+    print(f"{name:24} {seconds:6.1f} s  {figures:40} {verdict}")
+
+# A checker that judged nothing over the whole set has not shown the property.
+unexercised = [f"{direction} {kind}" for kind in summary for direction in ("w2e", "e2w")
+               if not failed and totals.get((kind, direction), 0) == 0]
+print("totals (w2e/e2w): " + ", ".join(f"{kind} {totals.get((kind, 'w2e'), 0)}/{totals.get((kind, 'e2w'), 0)}"
+                                        for kind in summary))
+if failed:
+    print("INTERNAL CHECKS FAIL " + " ".join(failed))
+    sys.exit(1)
+if unexercised:
+    print("INTERNAL CHECKS FAIL, nothing judged by " + ", ".join(unexercised))
+    sys.exit(1)
+print("INTERNAL CHECKS PASS")
