@@ -213,22 +213,145 @@ dict for {domain spec} $domains {
     }
 }
 
+# link pin buffers
+# The port's driving cell is too weak for the 130 um to the controller, so a buffer of the tree's size stands
+# at each link clock pin.
+set root_buffer BUFx16f_ASAP7_75t_SL
+foreach port {sw_clk dev_clk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clkbuf_pin_$port]
+    set net [odb::dbNet_create $block ${port}_pin]
+    $net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    lassign [port_xy $port] x y
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 # tree
 read_sdc constraints/func.sdc
-set root_buffer BUFx16f_ASAP7_75t_SL
 set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # The tree builder finds no physical cell for its dummy loads here (CTS-0118), so it balances without them.
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+# Its latency balancing is off (-no_insertion_delay): it put 22 and 24 delay buffers into the link domains and,
+# with a buffer at the pin, a chain of them ahead of a whole register tree. The clock gates are placed in the
+# tree below instead. Clusters of up to 30 flops within 60 um made the latest sinks 15 to 18 ps earlier.
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 60 -no_insertion_delay -apply_ndr none -dont_use_dummy_load
 
 # The tree builder leaves the wire from each clock pin to its first buffer bare.
 repair_clock_nets
 
-# Each macro clock pin gets a buffer of its own beside it, fed from the net that feeds the nearest leaf
-# buffer of its domain, so that it sees the clock as the flops do. Hung on the leaf net itself, a pin up to
-# 70 um away lagged the flops by up to 80 ps.
-proc leaf_buffers {net} {
-    set leaves {}
+# The tree builder also buffers each pin net beside the controller, two levels deep for three loads. Those
+# buffers go, so that the pin buffer drives the controller directly, which was 37 ps earlier.
+foreach port {sw_clk dev_clk} {
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_*_${port}_pin* [$inst getName]]} {
+            lappend buffers $inst
+        }
+    }
+    foreach inst $buffers {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+            if {[$load getInst] ne $inst} {
+                $load disconnect
+                $load connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
+# clock gates
+# The tree builder hangs each gate of a domain on a leaf net, which puts its flops as many levels late as its
+# own subtree is deep. Each gate moves up to the net whose depth makes the two equal, counting the gate as one
+# level, and stands beside the root buffer of its subtree, since its output is weak.
+dict for {domain spec} $domains {
+    if {$domain eq "register"} {
+        continue
+    }
+    set root [root_net [lindex $spec 0]]
+    set depths [dict create]
+    set gates {}
+    set leaf_depth 0
+    set pending [list [list $root 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net depth
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                dict set depths $inst [expr {$depth + 1}]
+                lappend pending [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            } elseif {[string match ICG* [$master getName]]} {
+                lappend gates $inst
+            } elseif {[$master isSequential]} {
+                set leaf_depth [expr {max($leaf_depth, $depth)}]
+            }
+        }
+    }
+    foreach gate $gates {
+        set gated_depth 0
+        set pending [list [list [[$gate findITerm GCLK] getNet] 0]]
+        while {[llength $pending]} {
+            set pending [lassign $pending item]
+            lassign $item net depth
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend pending [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+                } else {
+                    set gated_depth [expr {max($gated_depth, $depth)}]
+                }
+            }
+        }
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                $gate setLocation {*}[[$iterm getInst] getLocation]
+            }
+        }
+        set target [expr {$leaf_depth - 1 - $gated_depth}]
+        set net $root
+        if {$target > 0} {
+            set nearest ""
+            dict for {buffer depth} $depths {
+                set gap [distance [$buffer getLocation] [$gate getLocation]]
+                if {$depth == $target && ($nearest eq "" || $gap < [lindex $nearest 0])} {
+                    set nearest [list $gap $buffer]
+                }
+            }
+            set net [[[lindex $nearest 1] findITerm Y] getNet]
+        }
+        set clock [$gate findITerm CLK]
+        $clock disconnect
+        $clock connect $net
+    }
+}
+
+# Each macro clock pin gets a buffer of its own, fed from the net one level above the leaves and placed beside
+# the buffer on that level nearest the pin, so that its own level stands in for the leaf. The leaves beside the
+# macro columns sit on level nets of 80 to 135 um, and with the buffer on a leaf's input net the sw macro pins
+# came up to 402 ps, where most flops lay between 309 and 360 ps.
+proc upper_buffers {net} {
+    set uppers {}
     set pending [list $net]
     while {[llength $pending]} {
         set pending [lassign $pending net]
@@ -244,43 +367,52 @@ proc leaf_buffers {net} {
                     set leaf 1
                 }
             }
-            if {$leaf} {
-                lappend leaves [$iterm getInst]
-            } else {
+            if {!$leaf} {
                 lappend pending $output
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set inst [$driver getInst]
+                if {[$driver isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ni $uppers} {
+                    lappend uppers $inst
+                }
             }
         }
     }
-    return $leaves
+    return $uppers
 }
 set macro_buffer [[ord::get_db] findMaster $root_buffer]
 set macro_report [open $build_dir/reports/7_cts_macro_clocks.txt w]
+set uppers [dict create]
 set count 0
 foreach entry $macro_clocks {
     lassign $entry domain iterm
+    if {![dict exists $uppers $domain]} {
+        dict set uppers $domain [upper_buffers [root_net [lindex [dict get $domains $domain] 0]]]
+    }
     lassign [$iterm getAvgXY] found pin_x pin_y
     set nearest ""
-    foreach buffer [leaf_buffers [root_net [lindex [dict get $domains $domain] 0]]] {
+    foreach buffer [dict get $uppers $domain] {
         set gap [distance [$buffer getLocation] [list $pin_x $pin_y]]
         if {$nearest eq "" || $gap < [lindex $nearest 0]} {
             set nearest [list $gap $buffer]
         }
     }
     if {$nearest eq ""} {
-        error "no leaf buffer of the $domain tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        error "no buffer above the leaves of the $domain tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    lassign $nearest gap leaf
+    lassign $nearest gap upper
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
     set net [odb::dbNet_create $block clknet_macro_$count]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm A] connect [[$upper findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation {*}[$upper getLocation]
     $buffer setPlacementStatus PLACED
     incr count
     puts $macro_report [format "%-8s %-60s %-40s %6.1f um" $domain [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
-        [$leaf getName] [expr {$gap / double($dbu)}]]
+        [$upper getName] [expr {$gap / double($dbu)}]]
 }
 close $macro_report
 detailed_placement

@@ -140,3 +140,15 @@ Hold, overflow and DRC are not measured before routing.
      - not read
      - not read
      - 08_clock_tree
+   * - 13
+     - 122707c (run 5's placement)
+     - clock tree trials, stopped before repair
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - not measured
+     - 10_clock_tree_trials
