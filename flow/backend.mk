@@ -1,5 +1,5 @@
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-BACKEND_MEMORY_GB ?= 28
+BACKEND_MEMORY_GB ?= 40
 GDS_ALLOW_EMPTY ?= fake.*
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_MASTERS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram7_64x256

@@ -6,8 +6,9 @@ set reports $build_dir/reports
 read_db $build_dir/8_grt.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The iterations are bounded so that a congested block ends in a known time, with its markers reported.
-set end_iteration 20
+# Only the first iteration runs. At this size it takes about 55 minutes at 12 threads and leaves tens of
+# thousands of markers everywhere, so each further iteration would take about as long again.
+set end_iteration 1
 detailed_route -droute_end_iter $end_iteration -output_drc $reports/9_drt_drc.rpt -verbose 1
 
 # markers by rule and layer
