@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one flow run on the full netlist. Slack is at the SS corner with 5% OCV and the stated
-uncertainty, with placement parasitics, in func mode (capture mode gives the same link clock figures).
-Hold, overflow and DRC are not measured before routing.
+uncertainty, with placement parasitics unless a row names the global route's, in func mode (capture mode gives the same
+link clock figures). Hold, overflow and DRC are not measured before routing.
 
 .. list-table::
    :header-rows: 1
@@ -140,6 +140,30 @@ Hold, overflow and DRC are not measured before routing.
      - not read
      - not read
      - 08_clock_tree
+   * - 11
+     - 122707c (run 9's tree)
+     - global route without repair, first detailed routing iteration stopped at 40%
+     - -1,427 (global route)
+     - -787 (global route)
+     - 4,092
+     - -162.8 at SS, -220.0 at FF (global route)
+     - 948
+     - 36,093 at 40% of the first iteration
+     - not read
+     - not read
+     - 11_first_full_pass
+   * - 12
+     - cd5eb79 (RTL d939119), clean clone
+     - repair and detailed placement; clock trees; global route
+     - -182.5 / -530,012 placed; -216.0 after the tree; -1,315.6 (global route)
+     - -168.9 / -58,923 placed; -182.6 after the tree; -265.5 (global route)
+     - 4,099 placed
+     - +5.0 at SS and FF after the tree; -178.4 (global route)
+     - 190 (M6 140, M4 39)
+     - see the record
+     - 217,791 after repair
+     - 29,496 cells at synthesis
+     - 11_first_full_pass
    * - 13
      - 122707c (run 5's placement)
      - clock tree trials, stopped before repair

@@ -1,0 +1,112 @@
+First full pass
+===============
+
+Run 12 is the first run of the whole flow on the full netlist by ``make signoff``, from a clean clone of commit
+cd5eb79 (the frozen RTL of commit d939119) with its own build folder. Before it, run 11 took run 9's clock
+trees (run 5's netlist) through the new global route stage and into detailed routing, to learn the back end's
+time and memory at this size.
+
+Floorplan change
+----------------
+
+Run 10's 948 global routing overflows lay in the channels in front of the queue columns' pins. Each column of
+four register files has about 850 pins on one edge, and three of those edges faced the back of the next column
+across 8 or 12 um, so every pin had to leave up that channel or cross the next column on M6. Those three
+channels are now 24 um wide (``pin_channel`` in ``flow/macros.tcl``), which moves the spine 40 um west and
+leaves a west band of 66 um. The global route stage no longer repairs timing, because its hold repair had not
+finished in 40 minutes (run 10), and detailed routing runs 12 threads.
+
+.. list-table:: Global routing
+   :header-rows: 1
+
+   * - run
+     - channels (um)
+     - overflow
+     - M6
+     - M4
+     - M2
+     - time
+   * - 10 (run 5's placement)
+     - 8, 12, 12
+     - 948
+     - 678
+     - 248
+     - 18
+     - 20 min first pass
+   * - 11 (run 5's placement, same as 10)
+     - 8, 12, 12
+     - 948
+     - 678
+     - 248
+     - 18
+     - 28 min stage
+   * - 12 (commit cd5eb79)
+     - 24, 24, 24
+     - 190
+     - 140
+     - 39
+     - 7
+     - 32 min stage
+
+Run 12's remaining overflow is one track per global cell at most, and lies over the south half of the spine
+(x 160 to 240 um, y 0 to 80 um), mostly on M6 where nets cross the columns.
+
+Run 12 through the clock trees
+------------------------------
+
+.. list-table:: Run 12, func mode at SS with 5% OCV
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - sw_clk setup (ps)
+     - dev_clk setup (ps)
+     - hold, worst (ps)
+   * - repair and detailed placement
+     - placement
+     - -182.5 (TNS -530,012)
+     - -168.9 (TNS -58,923)
+     - not timed
+   * - clock trees and repair
+     - placement
+     - -216.0
+     - -182.6
+     - +5.0 (SS and FF)
+   * - global route, no repair
+     - global route
+     - -1,315.6
+     - -265.5
+     - -178.4 (sw_clk, FF)
+
+The placed slack is the best so far (run 6: -290 and -324 ps), from the packer's registered window and
+chooser of commit d939119 together with the wider channels. The clock tree stage inserted 11,018 hold buffers
+in func mode and 1,447 in the shift pass.
+
+The global route estimate is far worse than the placement's, in setup and hold alike. On the worst sw_clk
+path two BUFx2 cells that repair had put on control nets drive 84 fF and 78 fF of routed wire, and each of the
+next stages takes over 500 ps:
+
+.. code-block:: text
+
+   9   84.2  326.5   58.8   670.3 v _244763_/Y (BUFx2_ASAP7_75t_SL)
+   3   16.2  132.3  530.3  1200.7 v _244764_/Y (AO32x2_ASAP7_75t_SL)
+  10   77.5  470.8  456.6  1971.9 ^ _298911_/Y (BUFx2_ASAP7_75t_SL)
+   1   32.9  528.9  571.1  2542.9 ^ _299192_/Y (AND3x1_ASAP7_75t_R)
+                            -1304.5   slack (VIOLATED)
+
+The placement estimate takes one average resistance and capacitance for every signal wire, and repair sized
+drivers and buffers for it. At the kit's 0.15 to 0.19 fF/um, 84 fF is about 450 um of routed wire, and the long
+control nets behind small buffers became slow. Hold suffers the same way on the clock side: in run 11, a leaf of
+the E2W data gate's subtree took 268 ps behind a 124 fF clock net, and the capturing flop's clock came 239 ps
+after that of the flop before it in the chain (hold slack -162.8 ps at SS). Repair on the routing estimate is
+what the flow lacks, and it needs to be fast enough at this size.
+
+Detailed routing
+----------------
+
+Run 11's router, at 6 threads beside other jobs, reached 40% of its first iteration in 40 minutes with 36,093
+markers and 21.7 GB, and was stopped to leave the machine to run 12. Run 12's first router start, at 12
+threads and up to 20 iterations, reached 40% of the first iteration in 23 minutes with 40,265 markers and
+25.7 GB. At that rate each iteration would take about as long as the first, so it was stopped and the stage
+was bounded to one iteration (commit 9e585d2). Run 12 then continued from its global route with
+``flow/detail_route.tcl`` and ``flow/backend.mk`` of that commit, the rest of the clone unchanged.
