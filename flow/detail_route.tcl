@@ -6,8 +6,8 @@ set reports $build_dir/reports
 read_db $build_dir/8_grt.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# Only the first iteration runs. At this size it takes about 55 minutes at 12 threads and leaves tens of
-# thousands of markers everywhere, so each further iteration would take about as long again.
+# The router counts from iteration 0, so this runs two. At this size the first took 72 minutes at 12 threads
+# and left 158,360 markers, so each further iteration costs about an hour.
 set end_iteration 1
 detailed_route -droute_end_iter $end_iteration -output_drc $reports/9_drt_drc.rpt -verbose 1
 

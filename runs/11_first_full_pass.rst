@@ -107,6 +107,24 @@ Detailed routing
 Run 11's router, at 6 threads beside other jobs, reached 40% of its first iteration in 40 minutes with 36,093
 markers and 21.7 GB, and was stopped to leave the machine to run 12. Run 12's first router start, at 12
 threads and up to 20 iterations, reached 40% of the first iteration in 23 minutes with 40,265 markers and
-25.7 GB. At that rate each iteration would take about as long as the first, so it was stopped and the stage
-was bounded to one iteration (commit 9e585d2). Run 12 then continued from its global route with
-``flow/detail_route.tcl`` and ``flow/backend.mk`` of that commit, the rest of the clone unchanged.
+25.7 GB, and was stopped so that the stage could be bounded (commit 9e585d2). Run 12 then continued from its
+global route with ``flow/detail_route.tcl`` and ``flow/backend.mk`` of that commit, the rest of the clone
+unchanged. Its ``-droute_end_iter 1`` runs two iterations, not one: the router counts from iteration 0.
+
+The first iteration took 72 minutes at 12 threads, with a peak of 32.1 GB, and left 158,360 markers, almost all
+on M2 and M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0   2330      0   1037      0    193      0     51      0
+   EOL                  0      0   9605      0   3886      0   1630      0    220      0     47      0      4
+   Metal Spacing      476      0   4626      0   7497      0   2255      0    236      0     99      0      8
+   Recheck             21      0  12364      0   8920      0   2657      0    739      0    181      0     39
+   Short                0      1  19656   1058   6513    123   3491     81   1232     25    506      2     29
+   eolKeepOut           0      0  44058      0  12519      0   8408      0   1265      0    258      0     12
+
+The likely cause is that global routing kept back only a tenth of each layer (run 10 had found that 0.25 on
+every layer left overflow and slow extra passes), so it assigned M2 and M3 more wire than the detailed router
+can fit beside the cell pins: 530,352 um on M2 and 826,766 um on M3 of 2,744,328 um in all. The next run needs larger global routing
+adjustments on M2 and M3, judged at global route together with the overflow they bring back.
