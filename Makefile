@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/aegaeon_fcp.toml
 JOBS ?= 8
 
-.PHONY: all test bench mutants coverage early floorplan-check picture signoff clean
+.PHONY: all test bench mutants coverage early floorplan-check picture routed-picture signoff clean
 
 all: place
 
@@ -35,6 +35,10 @@ floorplan-check: build/aegaeon_fcp/5_gpl.odb
 # layout picture of the placed design, committed with the run records
 picture: build/aegaeon_fcp/5_gpl.odb
 	openroad -no_init -python -exit flow/layout_png.py build/aegaeon_fcp/5_gpl.odb runs/placed.png 600
+
+# layout picture of the final database after detailed routing and fill
+routed-picture: build/aegaeon_fcp/final.odb
+	openroad -no_init -python -exit flow/layout_png.py build/aegaeon_fcp/final.odb runs/routed.png 600
 
 # Everything from a clean checkout to GDS, the sign-off command, and the project's own checks on the final
 # views. Every step runs even after a failure, and the target fails if any did.

@@ -128,3 +128,45 @@ The likely cause is that global routing kept back only a tenth of each layer (ru
 every layer left overflow and slow extra passes), so it assigned M2 and M3 more wire than the detailed router
 can fit beside the cell pins: 530,352 um on M2 and 826,766 um on M3 of 2,744,328 um in all. The next run needs larger global routing
 adjustments on M2 and M3, judged at global route together with the overflow they bring back.
+
+The second iteration took 71 minutes and brought the router's count down to 54,635. The marker file written at
+the end lists 37,889, by rule and layer in ``9_drt.txt``; the largest groups are end-of-line keep-out on M2
+(5,907), shorts on M2 (4,491) and metal spacing on M3 (4,294). The stage took 9,583 s in all and peaked at
+34.0 GB. Fill, the final database, DEF and netlist followed in 71 s. The picture ``runs/routed.png`` is drawn
+from that final database by ``flow/layout_png.py``.
+
+Run 14 tried larger global routing adjustments on run 12's clock tree database, to leave the detailed router
+more room on the lower layers:
+
+.. list-table:: Global routing of run 12's tree
+   :header-rows: 1
+
+   * - run
+     - adjustments M2, M3, M4, M5, M6, M7
+     - overflow
+     - M6
+     - M4
+     - M2
+     - time
+   * - 12
+     - 0.1 on every layer
+     - 190
+     - 140
+     - 39
+     - 7
+     - 24 min routing
+   * - 14
+     - 0.5, 0.4, 0.2, 0.15, 0.1, 0.1
+     - 6,058
+     - 3,582
+     - 2,311
+     - 150
+     - 35 min routing
+
+The wiring moved up to M4 and M6 and overflowed there, so the layers together do not hold this netlist's
+wiring at the present density. Fewer long nets (timing-driven placement, fewer buffer chains from repair) or
+more area are needed before the router can finish, rather than other adjustments.
+
+Not reached in run 12. The GDS stream, the sign-off command and the project's own checks on the final views
+(clock check, scan shift, controller and reset simulations on the final netlist) had started when the run was
+left, and their results are not part of this record.

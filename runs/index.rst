@@ -154,13 +154,13 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - 11_first_full_pass
    * - 12
      - cd5eb79 (RTL d939119), clean clone
-     - repair and detailed placement; clock trees; global route
+     - detailed route (two iterations), fill and final database
      - -182.5 / -530,012 placed; -216.0 after the tree; -1,315.6 (global route)
      - -168.9 / -58,923 placed; -182.6 after the tree; -265.5 (global route)
      - 4,099 placed
      - +5.0 at SS and FF after the tree; -178.4 (global route)
      - 190 (M6 140, M4 39)
-     - see the record
+     - 37,889 router markers (54,635 in its own count)
      - 217,791 after repair
      - 29,496 cells at synthesis
      - 11_first_full_pass
@@ -176,3 +176,15 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - not measured
      - not measured
      - 10_clock_tree_trials
+   * - 14
+     - cd5eb79 (run 12's tree)
+     - global route with larger adjustments on M2 to M5
+     - not read
+     - not read
+     - not read
+     - not read
+     - 6,058 (M6 3,582, M4 2,311)
+     - not run
+     - not read
+     - not read
+     - 11_first_full_pass

@@ -7,7 +7,7 @@ between them through two-clock queues. It has APB4 registers, scan ports, and an
 each link clock. The block is built flat as one level, `aegaeon_fcp`, in ASAP7, from SystemVerilog RTL through
 the project's own OpenROAD Tcl stages under make.
 
-![placed layout, run 8](runs/placed.png)
+![routed layout, run 12](runs/routed.png)
 
 ## Documents
 
@@ -26,8 +26,10 @@ placed timing is far from the targets, the netlist is four times its planned siz
 their limits. Run 12 is the first run of the whole flow on the full netlist (`runs/11_first_full_pass.rst`).
 Figures name their source: the bench, mutants and coverage figures come from the commits named, and the flow
 figures from the runs of the run records (`runs/index.rst`). The picture above is drawn by
-`flow/layout_png.py` from run 8's database after repair and detailed placement: cell density in blue, macros
-in orange, the keep-out hatched in red.
+`flow/layout_png.py` from run 12's final database after detailed routing and fill: cell density in blue,
+macros in orange, the keep-out hatched in red. Run 12 reached the final database with 37,889 routing markers;
+its GDS stream, the sign-off command's verdict and the own checks on its final views were not reached, so no
+sign-off check past the early constraint checks has a result on the full netlist yet.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -44,6 +46,8 @@ in orange, the keep-out hatched in red.
 | constraints in every mode (`signoff run --early`) | sdc, constrained, exceptions, taps | all pass: sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, taps 2 of 2 | run 8's stitched database with the constraints of commit 3bf160e | met |
 | hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at SS and FF, for 11,018 hold buffers and 1,447 in the shift pass; -178.4 ps with the global route estimate | run 12 | open |
 | global routing | no overflow | 190 overflows over the south half of the spine (948 in run 10) | run 12 | open |
+| detailed routing | no marker | 37,889 markers after two iterations (M2 and M3 most), 2,744,328 um of wire after the first | run 12 | open |
+| sign-off command in full, every mode | SIGNOFF PASS | not reached: run 12's `make signoff` was still streaming the GDS when these figures were taken | run 12 | open |
 | insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 398.6 to 489.6 ps, dev_clk 440.6 to 539.0 ps; up to 598.7 ps in capture mode; register domain at most 254.9 ps | own clock check on run 12's tree (`make clock-check`) | open |
 | skew per domain, every mode and corner | 80 ps | sw_clk 53.8 to 91.0 ps, dev_clk 92.5 to 98.4 ps, register domain under 19 ps | same | open |
 | SLVT share | at most 28% of cells | 11.2% after the tree | same | met so far |
@@ -88,8 +92,12 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
 - In capture mode the register domain takes scan_clk through its plain test mux on every cycle while scan_en
   is low, so it captures more than once before the link domains' pulses. It needs a gate of its own.
 - Global routing of run 12 leaves 190 overflows over the south half of the spine (948 in run 10, before the
-  channels in front of the queue columns' pins were widened). Detailed routing runs one iteration only,
-  because its first iteration takes about an hour at this size.
+  channels in front of the queue columns' pins were widened), and detailed routing left 37,889 markers after
+  two iterations of about 70 minutes each. Larger global routing adjustments on the lower layers only moved
+  the overflow to M4 and M6 (6,058, run 14), so the netlist's wiring does not fit at the present density.
+- `make signoff` of run 12 reached the final database but not the GDS stream's end, so the sign-off command
+  has not given a verdict on the full netlist, and the scan shift, controller and reset simulations and the
+  clock check have not run on a routed netlist.
 - Four mutants of the last draw survive. For three, reasoning and a probe over all runs say that no input can
   show them, with no proof yet: a credit balance bit for values of 128 and more where the balance never passes
   24, the saturation constant of dev_tx's held credits where the sum never passes 32, and the unpacker's header
@@ -121,6 +129,7 @@ stitched database.
 | `make cts`, `make route`, `make final` | clock trees with repair, global and detailed routing, fill and the final database, netlist, DEF and GDS |
 | `make signoff` | the whole flow to GDS, `signoff run` in full, and the project's own checks below on the final views |
 | `make floorplan-check` | holds the placed design to the floorplan targets |
+| `make picture`, `make routed-picture` | layout pictures of the placed database and of the final database (`runs/placed.png`, `runs/routed.png`) |
 | `make early` | `signoff run --early` on the stitched database |
 | `make clock-check`, `make clock-check-negative` | insertion and skew per domain, mode and corner, and the SLVT share; the negative target delays one sink and must fail |
 | `make scan-sim`, `make scan-sim-negative` | shift simulation through all 16 chains of a netlist; the negative target cuts one chain and must fail on it alone |
