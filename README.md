@@ -27,8 +27,8 @@ their limits. Run 12 is the first run of the whole flow on the full netlist (`ru
 Figures name their source: the bench, mutants and coverage figures come from the commits named, and the flow
 figures from the runs of the run records (`runs/index.rst`). The picture above is drawn by
 `flow/layout_png.py` from run 12's final database after detailed routing and fill: cell density in blue,
-macros in orange, the keep-out hatched in red. Run 12 reached the final database with 37,889 routing markers;
-its GDS stream, the sign-off command's verdict and the own checks on its final views were not reached, so no
+macros in orange, the keep-out hatched in red. Run 12 reached the final database and a streamed GDS (460 MB) with 37,889
+routing markers; the sign-off command's verdict and the own checks on its final views were not reached, so no
 sign-off check past the early constraint checks has a result on the full netlist yet.
 
 | target | limit | measured | source | state |
@@ -47,7 +47,7 @@ sign-off check past the early constraint checks has a result on the full netlist
 | hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at SS and FF, for 11,018 hold buffers and 1,447 in the shift pass; -178.4 ps with the global route estimate | run 12 | open |
 | global routing | no overflow | 190 overflows over the south half of the spine (948 in run 10) | run 12 | open |
 | detailed routing | no marker | 37,889 markers after two iterations (M2 and M3 most), 2,744,328 um of wire after the first | run 12 | open |
-| sign-off command in full, every mode | SIGNOFF PASS | not reached: run 12's `make signoff` was still streaming the GDS when these figures were taken | run 12 | open |
+| sign-off command in full, every mode | SIGNOFF PASS | not reached: run 12's `make signoff` had streamed the GDS and started the sign-off command when these figures were taken | run 12 | open |
 | insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 398.6 to 489.6 ps, dev_clk 440.6 to 539.0 ps; up to 598.7 ps in capture mode; register domain at most 254.9 ps | own clock check on run 12's tree (`make clock-check`) | open |
 | skew per domain, every mode and corner | 80 ps | sw_clk 53.8 to 91.0 ps, dev_clk 92.5 to 98.4 ps, register domain under 19 ps | same | open |
 | SLVT share | at most 28% of cells | 11.2% after the tree | same | met so far |
@@ -95,8 +95,8 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   channels in front of the queue columns' pins were widened), and detailed routing left 37,889 markers after
   two iterations of about 70 minutes each. Larger global routing adjustments on the lower layers only moved
   the overflow to M4 and M6 (6,058, run 14), so the netlist's wiring does not fit at the present density.
-- `make signoff` of run 12 reached the final database but not the GDS stream's end, so the sign-off command
-  has not given a verdict on the full netlist, and the scan shift, controller and reset simulations and the
+- `make signoff` of run 12 reached the final database and the GDS, but the sign-off command has not given a
+  verdict on the full netlist, and the scan shift, controller and reset simulations and the
   clock check have not run on a routed netlist.
 - Four mutants of the last draw survive. For three, reasoning and a probe over all runs say that no input can
   show them, with no proof yet: a credit balance bit for values of 128 and more where the balance never passes
