@@ -169,6 +169,28 @@ more area are needed before the router can finish, rather than other adjustments
 
 The GDS was streamed in 115 s (460 MB, with the four macro cells empty, as the stream allows for them).
 
-Not reached in run 12. The sign-off command and the project's own checks on the final views (clock check, scan
-shift, controller and reset simulations on the final netlist) had started when these figures were taken, and
-their results are not part of this record.
+The scan shift simulation on the final netlist (``make scan-sim NETLIST=build/aegaeon_fcp/final.v``) shifted
+5,108 cycles through all 16 chains with the expected lengths and inversions: SCAN PASS.
+
+The sign-off command had reached these checks when the figures were taken:
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed, 124 s
+           fail cells: 1.9306e+05 cells (at most 1.44e+05), buffers and ties aside; 96000 planned
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  bench        17 of 17 items passed, 222 s
+   FAIL  structure    4 of 6 items passed, 250 s
+           fail constant_output: 8 constant outputs not listed under [[allow]] ...
+           fail unread_input: 21 unread inputs not listed under [[allow]] ...
+   PASS  coverage     3 of 3 items passed, 511 s
+   PASS  equiv        6 of 6 items passed, 808 s
+   PASS  placement    4 of 4 items passed, 994 s
+
+The constant outputs are read data bits that are zero in every register, and the unread inputs are
+``apb_pprot``, the upper byte strobes and write data bits 31:16, which no register has. They are now listed
+under ``[[allow]]``, and ``signoff run --only structure`` on the same final database passes 7 of 7.
+
+Not reached in run 12. The sign-off command's later checks and its verdict, and the clock check and the
+controller and reset simulations on the final views, had not finished when these figures were taken, and their
+results are not part of this record.

@@ -54,7 +54,8 @@ sign-off check past the early constraint checks has a result on the full netlist
 | static IR drop | 3% per rail | not run | | open |
 | utilization at floorplan | 52% | 52.11% | floorplan report of run 12 | met |
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 212,105 after synthesis, 217,791 after repair | run 12 | open |
-| scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 12's stitched netlist after detailed placement; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim`, `make scan-sim-negative` | met on a placed netlist, not on a routed one |
+| scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 12's final netlist after detailed routing, 5,108 cycles; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim NETLIST=build/aegaeon_fcp/final.v`, `make scan-sim-negative` | met |
+| sign-off checks reached in run 12 | pass | design, bench, coverage, equiv and placement pass; size is open (193,060 cells against 144,000); structure failed on 8 constant read data bits and 21 unread APB inputs, which are listed under `[[allow]]` since commit 0589bdb, and `--only structure` then passes 7 of 7 on the same database | run 12's `signoff run`, in progress when these figures were taken | open |
 | controller simulation, 200 requests | two full pulses, no runt | PASS on the synthesized netlist of run 8: 200 requests on each controller, each with exactly two full-width pulses, no runt | `make occ-sim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
 | four-state reset simulation (Icarus) | no control output unknown after reset | PASS on the synthesized netlist of run 8: every control output known within 64 cycles of its clock after release | `make reset-xsim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
 | protocol models | no error, under five minutes each | both pass (1.55 M and 1.11 M states, 34 s and 14 s) | `make model` | met |
@@ -96,8 +97,8 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   two iterations of about 70 minutes each. Larger global routing adjustments on the lower layers only moved
   the overflow to M4 and M6 (6,058, run 14), so the netlist's wiring does not fit at the present density.
 - `make signoff` of run 12 reached the final database and the GDS, but the sign-off command has not given a
-  verdict on the full netlist, and the scan shift, controller and reset simulations and the
-  clock check have not run on a routed netlist.
+  verdict on the full netlist, and the controller and reset simulations and the clock check have not
+  finished on a routed netlist. The scan shift simulation passes on run 12's final netlist.
 - Four mutants of the last draw survive. For three, reasoning and a probe over all runs say that no input can
   show them, with no proof yet: a credit balance bit for values of 128 and more where the balance never passes
   24, the saturation constant of dev_tx's held credits where the sum never passes 32, and the unpacker's header
