@@ -28,8 +28,8 @@ Figures name their source: the bench, mutants and coverage figures come from the
 figures from the runs of the run records (`runs/index.rst`). The picture above is drawn by
 `flow/layout_png.py` from run 12's final database after detailed routing and fill: cell density in blue,
 macros in orange, the keep-out hatched in red. Run 12 reached the final database and a streamed GDS (460 MB) with 37,889
-routing markers; the sign-off command's verdict and the own checks on its final views were not reached, so no
-sign-off check past the early constraint checks has a result on the full netlist yet.
+routing markers. Its sign-off command had passed design, bench, coverage, equiv and placement when these
+figures were taken, and its verdict was not reached. The scan shift simulation passes on its final netlist.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
