@@ -191,6 +191,11 @@ The constant outputs are read data bits that are zero in every register, and the
 ``apb_pprot``, the upper byte strobes and write data bits 31:16, which no register has. They are now listed
 under ``[[allow]]``, and ``signoff run --only structure`` on the same final database passes 7 of 7.
 
-Not reached in run 12. The sign-off command's later checks and its verdict, and the clock check and the
-controller and reset simulations on the final views, had not finished when these figures were taken, and their
+The clock check on the final database, which estimates the clock wires from placement as it does on the tree,
+gave the tree's figures within 3 ps: at SS in func mode sw_clk 398.6 to 489.6 ps and dev_clk 440.6 to 539.0 ps,
+up to 596.2 ps in capture mode, skew up to 98.4 ps, SLVT 11.2%: CLOCK TREE FAIL. The sign-off command had also
+passed grid when these figures were taken.
+
+Not reached in run 12. The sign-off command's later checks and its verdict, and the controller and reset
+simulations on the final netlist, had not finished when these figures were taken, and their
 results are not part of this record.

@@ -28,7 +28,7 @@ Figures name their source: the bench, mutants and coverage figures come from the
 figures from the runs of the run records (`runs/index.rst`). The picture above is drawn by
 `flow/layout_png.py` from run 12's final database after detailed routing and fill: cell density in blue,
 macros in orange, the keep-out hatched in red. Run 12 reached the final database and a streamed GDS (460 MB) with 37,889
-routing markers. Its sign-off command had passed design, bench, coverage, equiv and placement when these
+routing markers. Its sign-off command had passed design, bench, coverage, equiv, placement and grid when these
 figures were taken, and its verdict was not reached. The scan shift simulation passes on its final netlist.
 
 | target | limit | measured | source | state |
@@ -48,14 +48,14 @@ figures were taken, and its verdict was not reached. The scan shift simulation p
 | global routing | no overflow | 190 overflows over the south half of the spine (948 in run 10) | run 12 | open |
 | detailed routing | no marker | 37,889 markers after two iterations (M2 and M3 most), 2,744,328 um of wire after the first | run 12 | open |
 | sign-off command in full, every mode | SIGNOFF PASS | not reached: run 12's `make signoff` had streamed the GDS and started the sign-off command when these figures were taken | run 12 | open |
-| insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 398.6 to 489.6 ps, dev_clk 440.6 to 539.0 ps; up to 598.7 ps in capture mode; register domain at most 254.9 ps | own clock check on run 12's tree (`make clock-check`) | open |
+| insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 398.6 to 489.6 ps, dev_clk 440.6 to 539.0 ps; up to 598.7 ps in capture mode; register domain at most 254.9 ps | own clock check on run 12's tree and final database (`make clock-check`), wires estimated from placement | open |
 | skew per domain, every mode and corner | 80 ps | sw_clk 53.8 to 91.0 ps, dev_clk 92.5 to 98.4 ps, register domain under 19 ps | same | open |
 | SLVT share | at most 28% of cells | 11.2% after the tree | same | met so far |
 | static IR drop | 3% per rail | not run | | open |
 | utilization at floorplan | 52% | 52.11% | floorplan report of run 12 | met |
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 212,105 after synthesis, 217,791 after repair | run 12 | open |
 | scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 12's final netlist after detailed routing, 5,108 cycles; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim NETLIST=build/aegaeon_fcp/final.v`, `make scan-sim-negative` | met |
-| sign-off checks reached in run 12 | pass | design, bench, coverage, equiv and placement pass; size is open (193,060 cells against 144,000); structure failed on 8 constant read data bits and 21 unread APB inputs, which are listed under `[[allow]]` since commit 0589bdb, and `--only structure` then passes 7 of 7 on the same database | run 12's `signoff run`, in progress when these figures were taken | open |
+| sign-off checks reached in run 12 | pass | design, bench, coverage, equiv, placement and grid pass; size is open (193,060 cells against 144,000); structure failed on 8 constant read data bits and 21 unread APB inputs, which are listed under `[[allow]]` since commit 0589bdb, and `--only structure` then passes 7 of 7 on the same database | run 12's `signoff run`, in progress when these figures were taken | open |
 | controller simulation, 200 requests | two full pulses, no runt | PASS on the synthesized netlist of run 8: 200 requests on each controller, each with exactly two full-width pulses, no runt | `make occ-sim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
 | four-state reset simulation (Icarus) | no control output unknown after reset | PASS on the synthesized netlist of run 8: every control output known within 64 cycles of its clock after release | `make reset-xsim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
 | protocol models | no error, under five minutes each | both pass (1.55 M and 1.11 M states, 34 s and 14 s) | `make model` | met |
@@ -97,8 +97,9 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   two iterations of about 70 minutes each. Larger global routing adjustments on the lower layers only moved
   the overflow to M4 and M6 (6,058, run 14), so the netlist's wiring does not fit at the present density.
 - `make signoff` of run 12 reached the final database and the GDS, but the sign-off command has not given a
-  verdict on the full netlist, and the controller and reset simulations and the clock check have not
-  finished on a routed netlist. The scan shift simulation passes on run 12's final netlist.
+  verdict on the full netlist, and the controller and reset simulations have not finished on a routed
+  netlist. The scan shift simulation passes on run 12's final netlist, and the clock check fails on its final
+  database as on its tree.
 - Four mutants of the last draw survive. For three, reasoning and a probe over all runs say that no input can
   show them, with no proof yet: a credit balance bit for values of 128 and more where the balance never passes
   24, the saturation constant of dev_tx's held credits where the sum never passes 32, and the unpacker's header
