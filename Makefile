@@ -40,19 +40,29 @@ picture: build/aegaeon_fcp/5_gpl.odb
 routed-picture: build/aegaeon_fcp/final.odb
 	openroad -no_init -python -exit flow/layout_png.py build/aegaeon_fcp/final.odb runs/routed.png 600
 
-# Everything from a clean checkout to GDS, the sign-off command, and the project's own checks on the final
-# views. Every step runs even after a failure, and the target fails if any did.
+# Everything from a clean checkout to GDS, then the sign-off command and the project's own checks on the final
+# views side by side. Every step runs even after another fails (-k), and the target fails if any did. The two
+# layout checks run one after the other, because their prerequisites recompute the stages' content stamps.
 FINAL_NETLIST := build/aegaeon_fcp/final.v
+SIGNOFF_STEPS := signoff-command signoff-layout signoff-scan signoff-occ signoff-reset
+.PHONY: $(SIGNOFF_STEPS)
 
 signoff: final
+	$(MAKE) -k -j $(words $(SIGNOFF_STEPS)) --output-sync=target $(SIGNOFF_STEPS)
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+signoff-layout:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) clock-check CLOCK_ODB=build/aegaeon_fcp/final.odb || status=1; \
-	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) occ-sim NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) reset-xsim NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
+signoff-scan:
+	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST)
+signoff-occ:
+	$(MAKE) occ-sim NETLIST=$(FINAL_NETLIST)
+signoff-reset:
+	$(MAKE) reset-xsim NETLIST=$(FINAL_NETLIST)
 
 clean:
 	rm -rf build/aegaeon_fcp build/signoff

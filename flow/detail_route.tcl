@@ -6,9 +6,10 @@ set reports $build_dir/reports
 read_db $build_dir/8_grt.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The router counts from iteration 0, so this runs two. At this size the first took 72 minutes at 12 threads
-# and left 158,360 markers, so each further iteration costs about an hour.
-set end_iteration 1
+# The router counts from iteration 0, so an end iteration of 0 runs one. At this size the first took 72 minutes
+# at 12 threads and left 158,360 markers, and the second another 71 minutes for 37,889 (run 12). The whole pass
+# from a clean checkout to the sign-off verdict has to fit one working session, so it stops after the first.
+set end_iteration 0
 detailed_route -droute_end_iter $end_iteration -output_drc $reports/9_drt_drc.rpt -verbose 1
 
 # markers by rule and layer
