@@ -8,25 +8,42 @@ internal-checks:
 	checks/internal_checks/run.sh $(INTERNAL_CHECKS)/pass $(INTERNAL_DESIGN)
 
 # broken copy of the RTL
-# arguments: case, file, pattern, replacement, run, checker expected to stop it
+# arguments: case, edits (file, pattern and replacement, repeated), run, checker expected to stop it as
+# named by its instance (e2w snoop release check)
 define internal_negative
 	@rm -rf $(INTERNAL_CHECKS)/$(1)
 	@mkdir -p $(INTERNAL_CHECKS)/$(1)/src
 	cp -R rtl $(INTERNAL_CHECKS)/$(1)/src/
-	python3 checks/internal_checks/edit_copy.py $(INTERNAL_CHECKS)/$(1)/src/$(2) "$(3)" "$(4)"
-	@if checks/internal_checks/run.sh $(INTERNAL_CHECKS)/$(1) $(INTERNAL_DESIGN) $(INTERNAL_CHECKS)/$(1)/src "$(5)" \
+	cd $(INTERNAL_CHECKS)/$(1)/src && python3 $(CURDIR)/checks/internal_checks/edit_copy.py $(2)
+	@if checks/internal_checks/run.sh $(INTERNAL_CHECKS)/$(1) $(INTERNAL_DESIGN) $(INTERNAL_CHECKS)/$(1)/src "$(3)" \
 			> $(INTERNAL_CHECKS)/$(1)/run.log 2>&1; then \
 		cat $(INTERNAL_CHECKS)/$(1)/run.log; echo "internal-checks-negative: $(1) passed"; exit 1; fi
 	@cat $(INTERNAL_CHECKS)/$(1)/run.log
-	@tail -1 $(INTERNAL_CHECKS)/$(1)/run.log | grep -qx "INTERNAL CHECKS FAIL $(subst +,,$(5))" || \
+	@tail -1 $(INTERNAL_CHECKS)/$(1)/run.log | grep -qx "INTERNAL CHECKS FAIL $(subst +,,$(3))" || \
 		{ echo "internal-checks-negative: $(1) failed without a verdict on its run"; exit 1; }
-	@grep -q "stopped by the $(6) at" $(INTERNAL_CHECKS)/$(1)/run.log || \
-		{ echo "internal-checks-negative: $(1) did not stop on the $(6)"; exit 1; }
-	@echo "internal-checks-negative: $(1) stopped on the $(6)"
+	@grep -q "stopped by the $(4) at" $(INTERNAL_CHECKS)/$(1)/run.log || \
+		{ echo "internal-checks-negative: $(1) did not stop on the $(4)"; exit 1; }
+	@echo "internal-checks-negative: $(1) stopped on the $(4)"
 endef
 
-# The idle count is cut from 32 cycles to 2, so a header 0 head can leave ahead of earlier responses.
-# The second case reads bank 1 of every header queue in every cycle.
+# The idle count of both packers is cut from 32 cycles to 2, so a header 0 head can leave ahead of
+# earlier responses.
+short_idle_edits := rtl/msg_pack_window.sv "RSP_QUIET = 6'd[0-9]+;" "RSP_QUIET = 6'd2;"
+
+# The e2w packer alone has its idle count cut, to 0 cycles. Both packers are one module, so the count
+# becomes a parameter that only u_e2w_pack overrides. A cut to 1 or 2 cycles lets no e2w head leave early
+# in any bench run, because e2w responses reach the queue within that time.
+e2w_short_idle_edits := \
+	rtl/msg_pack_window.sv "parameter int ENTRIES = [0-9]+" "\g<0>, parameter logic [5:0] QUIET = 6'd32" \
+	rtl/msg_pack_window.sv "RSP_QUIET = 6'd[0-9]+;" "RSP_QUIET = QUIET;" \
+	rtl/msg_pack.sv "parameter int PACK_HEADS = [0-9]+" "\g<0>, parameter logic [5:0] QUIET = 6'd32" \
+	rtl/msg_pack.sv "msg_pack_window \#\(" "\g<0>.QUIET(QUIET), " \
+	rtl/aegaeon_fcp.sv "\)\s*u_e2w_pack" ", .QUIET(6'd0)) u_e2w_pack"
+
+# Bank 1 of every header queue is read in every cycle.
+bank_read_stuck_edits := rtl/msg_queue.sv "\.rd_en\(hdr_rd_en\[b\]\)" ".rd_en(b == 1 ? 1'b1 : hdr_rd_en[b])"
+
 internal-checks-negative:
-	$(call internal_negative,short_idle,rtl/msg_pack_window.sv,RSP_QUIET = 6'd[0-9]+;,RSP_QUIET = 6'd2;,+test=cache,snoop release check)
-	$(call internal_negative,bank_read_stuck,rtl/msg_queue.sv,\.rd_en\(hdr_rd_en\[b\]\),.rd_en(b == 1 ? 1'b1 : hdr_rd_en[b]),+test=workload,bank read check)
+	$(call internal_negative,short_idle,$(short_idle_edits),+test=cache,w2e snoop release check)
+	$(call internal_negative,e2w_short_idle,$(e2w_short_idle_edits),+test=cache,e2w snoop release check)
+	$(call internal_negative,bank_read_stuck,$(bank_read_stuck_edits),+test=workload,e2w bank read check)

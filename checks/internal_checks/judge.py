@@ -3,12 +3,20 @@ import re
 import sys
 
 runs_file, log_dir = sys.argv[1], sys.argv[2]
-checkers = {"snoop_release_check": "snoop release check", "bank_read_check": "bank read check"}
+checkers = ("snoop_release_check", "bank_read_check")
 summary = {
     "snoop release": re.compile(r"^(w2e|e2w) snoop release: (\d+) heads let go by the idle count, (\d+) too early$"),
     "bank reads": re.compile(r"^(w2e|e2w) bank reads: (\d+), (\d+) without an entry to fetch$"),
 }
 assertion = re.compile(r"^\[(.*?)\] %Error: \S+ Assertion failed in (\S+?): (.*)$")
+
+
+# The instance name gives the direction, so e2w_snoop_release_check reads as "e2w snoop release check".
+def checker_name(path):
+    for part in path.split("."):
+        if part.endswith(checkers):
+            return part.replace("_", " ")
+    return None
 
 
 def judge(name):
@@ -32,8 +40,8 @@ def judge(name):
                 counts[(kind, found.group(1))] = (int(found.group(2)), int(found.group(3)))
                 matched = True
         found = assertion.match(line)
-        if found and any(module in found.group(2) for module in checkers):
-            checker = next(checkers[module] for module in checkers if module in found.group(2))
+        checker = checker_name(found.group(2)) if found else None
+        if checker:
             caught.append(f"stopped by the {checker} at {found.group(1)}: {found.group(3)}")
         elif re.search(r"%(Error|Fatal)", line) and not (caught and "Verilog $stop" in line):
             errors.append(line.strip())
