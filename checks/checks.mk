@@ -2,11 +2,25 @@ NETLIST ?= build/aegaeon_fcp/1_synth.v
 CHECKS_DESIGN ?= design.json
 check_view = $(if $(filter rtl,$(NETLIST)),rtl,netlist)
 
-.PHONY: occ-sim reset-xsim
+.PHONY: occ-sim occ-sim-negative reset-xsim
 
 # clock controllers
 occ-sim:
 	checks/occ_sim/run.sh $(NETLIST) build/checks/occ_sim/$(check_view) $(CHECKS_DESIGN)
+
+# A copy with the select pins of u_occ_sw's mode mux swapped must fail on that controller alone.
+OCC_BROKEN := build/checks/occ_sim/broken
+occ-sim-negative:
+	@mkdir -p $(OCC_BROKEN)
+	python3 checks/occ_sim/break_mux.py $(NETLIST) $(OCC_BROKEN)/swapped.v u_occ_sw
+	@if checks/occ_sim/run.sh $(OCC_BROKEN)/swapped.v $(OCC_BROKEN)/run $(CHECKS_DESIGN) > $(OCC_BROKEN)/run.log 2>&1; then \
+		cat $(OCC_BROKEN)/run.log; echo "occ-sim-negative: the swapped mux passed"; exit 1; fi
+	@cat $(OCC_BROKEN)/run.log
+	@grep -q "^u_occ_dev (link period .*): 200 requests, 200 with exactly two" $(OCC_BROKEN)/run.log || \
+		{ echo "occ-sim-negative: u_occ_dev did not pass beside the broken controller"; exit 1; }
+	@grep -q "^u_occ_sw (link period .*): 200 requests, 0 with exactly two" $(OCC_BROKEN)/run.log || \
+		{ echo "occ-sim-negative: the broken u_occ_sw was not failed on every request"; exit 1; }
+	@echo "occ-sim-negative: the swapped mode mux of u_occ_sw was caught"
 
 # reset from unknown state
 reset-xsim:

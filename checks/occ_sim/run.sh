@@ -31,7 +31,7 @@ for file in $cell_models $macro_models; do
 done
 
 mkdir -p "$out"
-rm -f "$out/occ_tb.vvp" "$out/occ_probe.svh" "$out/compile.log" "$out/sim.log"
+rm -f "$out/occ_tb.vvp" "$out/occ_probe.svh" "$out/compile.log" "$out/sim.log" "$out/cone.v" "$out/cone_count.txt"
 
 # design sources and the controller outputs
 if [ "$netlist" = rtl ]; then
@@ -49,7 +49,7 @@ else
 
     # the kit has simulation models for RVT only, so LVT and SLVT cells are renamed to their RVT twins
     sed -E 's/\b([A-Za-z0-9_]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$out/netlist.v"
-    sources=$out/netlist.v
+    sources=$out/cone.v
 
     # the probe is the net driven by each controller's mode mux, the cell behind clk_out
     python3 - "$out/netlist.v" "$out/occ_probe.svh" << 'EOF' || fail "controller outputs not found in $netlist"
@@ -74,6 +74,29 @@ for instance, probe in (("u_occ_sw", "sw_out"), ("u_occ_dev", "dev_out")):
     print(f"{instance}: {master} drives {net.strip()}")
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 EOF
+
+    # Only the fan-in cone of the two mode muxes is simulated. In shift mode the inverting chains toggle every
+    # flop on every scan_clk edge, which made the whole netlist too slow for Icarus, and nothing outside the
+    # cone can reach a controller output.
+    command -v yosys > /dev/null || fail "yosys is not installed"
+    libs=$FLOW_HOME/platforms/asap7/lib/NLDM
+    cat > "$out/cone.ys" << EOF
+read_liberty -lib $libs/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz $libs/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+read_liberty -lib $libs/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz $libs/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
+read_liberty -lib $libs/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+read_verilog -sv -lib $(echo $macro_models)
+read_verilog $out/netlist.v
+hierarchy -top aegaeon_fcp
+select -set cone c:u_occ_sw.mode_mux.mux c:u_occ_dev.mode_mux.mux %u %ci*
+tee -q -o $out/cone_count.txt select -count @cone
+delete c:* @cone %d
+write_verilog -noattr $out/cone.v
+EOF
+    TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$out/cone.log" "$out/cone.ys" > /dev/null 2>&1 ||
+        fail "the controllers' cone could not be cut out, see $out/cone.log"
+    grep -q "u_occ_sw.mode_mux.mux" "$out/cone.v" && grep -q "u_occ_dev.mode_mux.mux" "$out/cone.v" ||
+        fail "a mode mux is missing from the cone"
+    echo "controllers' fan-in cone: $(grep -c "_ASAP7_75t_R " "$out/cone.v") cells of the netlist"
 fi
 
 # compile
