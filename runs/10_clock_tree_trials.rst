@@ -130,3 +130,53 @@ Not run. Setup and hold repair with the new stage, TT and FF, and the clock pin 
 against the 60 ps limit at typical. The shift tree was built before repair, whereas the flow builds it after
 repair. The gate placement counts levels rather than measuring delay. Run 12 used the committed stage of
 commit cd5eb79, not this one.
+
+Run 16: the kept tree with repair
+---------------------------------
+
+Run 16 took run 12's detailed placement (commit cd5eb79) through the clock tree stage and the shift pass of
+commit a92c401 (unchanged since), which build t10, with setup and hold repair as in the flow. The clock check then measured the
+repaired database (``make clock-check``), with wires estimated from placement.
+
+.. list-table:: Run 12's tree against run 16's, SS, earliest and latest sink (ps), skew (ps)
+   :header-rows: 1
+
+   * - mode
+     - run 12, sw_clk
+     - run 12, dev_clk
+     - run 16, sw_clk
+     - run 16, dev_clk
+   * - func
+     - 398.6 / 489.6, 91.0
+     - 440.6 / 539.0, 98.4
+     - 292.1 / 363.7, 71.6
+     - 344.9 / 458.8, 113.9
+   * - capture
+     - up to 596
+     - up to 598.7
+     - 321.7 / 393.3, 71.6
+     - 376.7 / 490.6, 113.9
+   * - shift
+     - not kept
+     - not kept
+     - 379.4 / 451.0, 71.6
+     - 406.4 / 520.4, 114.0
+
+At TT the sw_clk domain meets both limits in func and capture mode (289.8 and 311.0 ps, skew 56.5 ps), and
+at FF in every mode. The dev_clk domain misses skew in every mode and corner, and its latest sink is always a
+write clock pin of the E2W queue's header bank 0 (``u_e2w_queue.hdr_bank[0].ram.gen_macro[0].macro/wclk``).
+The macro report shows why: one upper buffer feeds the write clocks of the whole E2W column, and the bank 0
+pin lies 132 um from it.
+
+.. code-block:: text
+
+   dev  u_e2w_queue.hdr_bank\[1\].ram.gen_macro\[1\].macro/wclk  clkbuf_6_0_0_dev_domain_clk   42.2 um
+   dev  u_e2w_queue.hdr_bank\[0\].ram.gen_macro\[1\].macro/wclk  clkbuf_6_0_0_dev_domain_clk  102.2 um
+   dev  u_e2w_queue.hdr_bank\[0\].ram.gen_macro\[0\].macro/wclk  clkbuf_6_0_0_dev_domain_clk  132.2 um
+
+Repair after the tree left -228.6 ps on sw_clk and -188.8 ps on dev_clk at SS (run 12: -216.0 and -182.6)
+and +5.0 ps of hold at FF, for 6,301 hold buffers and 694 more in the shift pass (run 12: 11,018 and 1,447).
+The SLVT share is 11.1%. The stage took 22.9 minutes and the shift pass 8.9, with 4.2 GB at most.
+
+Not run. Global and detailed routing on this tree. A macro column far from every dev_clk flop needs a buffer
+of its own near the column, which the stage does not place yet.

@@ -188,3 +188,15 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - not read
      - not read
      - 11_first_full_pass
+   * - 16
+     - cd5eb79 (run 12's placement), tree stage of a92c401
+     - clock trees, repair, shift hold pass
+     - -228.6 after the tree
+     - -188.8 after the tree
+     - 4,045
+     - +5.0 at FF, +7.0 at SS (dev_clk); 6,301 and 694 hold buffers
+     - not run
+     - not run
+     - not read
+     - not read
+     - 10_clock_tree_trials
