@@ -39,7 +39,7 @@ figures were taken, and its verdict was not reached. The scan shift simulation p
 | W2E latency | 15.33 ns | 14.619 ns (15.169 ns worst over seeds 1 to 60) | workload run, commit d939119 | met |
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | `make mutants JOBS=4`, commit d9a6d4b | met |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | `make coverage`, commit 6927b99 | met |
-| internal checks | every bench run passes the bound checkers | 11 of 11; both broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commit 7ff46d7 | met |
+| internal checks | every bench run passes the bound checkers | 11 of 11; all three broken copies stopped, the E2W snoop case only with its idle count cut to 0 | `make internal-checks`, `make internal-checks-negative`, commit 3dff2ad | met |
 | setup, func and capture, SS, 5% OCV, placed | slack >= -44 ps (sw_clk), -50 ps (dev_clk) at placement | sw_clk -182.5 ps, dev_clk -168.9 ps (run 12, the best so far) | run 12, after repair and detailed placement | open |
 | setup, func, SS, global route estimate | slack >= 0 | sw_clk -1,315.6 ps, dev_clk -265.5 ps, no repair on this estimate | run 12, global route | open |
 | setup, shift | slack >= 0 | +613 ps over the whole design | run 12, after repair and detailed placement | met at placement |
@@ -56,8 +56,8 @@ figures were taken, and its verdict was not reached. The scan shift simulation p
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 212,105 after synthesis, 217,791 after repair | run 12 | open |
 | scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 12's final netlist after detailed routing, 5,108 cycles; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim NETLIST=build/aegaeon_fcp/final.v`, `make scan-sim-negative` | met |
 | sign-off checks reached in run 12 | pass | design, bench, coverage, equiv, placement and grid pass; size is open (193,060 cells against 144,000); structure failed on 8 constant read data bits and 21 unread APB inputs, which are listed under `[[allow]]` since commit 0589bdb, and `--only structure` then passes 7 of 7 on the same database | run 12's `signoff run`, in progress when these figures were taken | open |
-| controller simulation, 200 requests | two full pulses, no runt | PASS on the synthesized netlist of run 8: 200 requests on each controller, each with exactly two full-width pulses, no runt | `make occ-sim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
-| four-state reset simulation (Icarus) | no control output unknown after reset | PASS on the synthesized netlist of run 8: every control output known within 64 cycles of its clock after release | `make reset-xsim`, run 8's netlist (commit 4974b32) | met on a synthesized netlist, not on a routed one |
+| controller simulation, 200 requests | two full pulses, no runt | PASS on run 12's final netlist: 200 requests on each controller, each with exactly two full-width pulses, no runt, in the controllers' fan-in cone of 124 cells; the copy with a swapped mode mux fails on u_occ_sw alone | `make occ-sim NETLIST=build/aegaeon_fcp/final.v`, `make occ-sim-negative`, commit f5ac366 | met |
+| four-state reset simulation (Icarus) | no control output unknown after reset | PASS on run 12's final netlist: every control output known within 64 cycles of its clock after release (8.5 minutes) | `make reset-xsim NETLIST=build/aegaeon_fcp/final.v`, commit 09b71b4 | met |
 | protocol models | no error, under five minutes each | both pass (1.55 M and 1.11 M states, 34 s and 14 s) | `make model` | met |
 
 ### RTL freeze
@@ -84,8 +84,10 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   The size check fails against the locked limits.
 - Run 12's clock trees miss the 350 ps insertion limit by up to 249 ps at SS (dev_clk in capture mode) and the 80 ps skew
   limit by up to 18 ps. The stage of commit a92c401 builds the trees from a buffer at each link clock pin,
-  without the tree builder's latency balancing, and comes about 100 ps earlier on run 5's placement (run 13),
-  still over both limits. It has not yet run with repair on the full flow.
+  without the tree builder's latency balancing, and comes about 100 ps earlier on run 5's placement (run 13).
+  With repair on run 12's placement (run 16) the sw_clk domain reaches 363.7 ps with 71.6 ps of skew at SS in
+  func mode, and the dev_clk domain 458.8 ps with 113.9 ps, its latest sinks the write clocks of the E2W
+  header banks, 132 um from the buffer that feeds them.
 - The workload run misses the west rate on `+seed=13` (8.083 cycles per flit): a read dropped while the
   packer's window is full can leave the window holding only data heads, whose lines take about five cycles,
   so the west transmitter idles for a cycle. Both throughput limits are the links' own maxima, so one lost
@@ -106,8 +108,9 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   overrun term, which only matters for a flit that also overran its credits and is rejected for that. The
   fourth adds header bank reads on idle cycles that no output uses. The sign-off bench may not look inside the
   block, so only `make internal-checks` sees it (its bank read check stops every run on that mutant).
-- The snoop idle release check of `make internal-checks` judges releases in 6 of the 11 runs, and only its W2E
-  direction has been seen to fire on a broken copy.
+- The snoop idle release check of `make internal-checks` judges releases in 5 of the 11 runs. Its W2E direction
+  stops a copy whose idle count is cut to 2 cycles, but its E2W direction only one cut to 0: with 1 or 2
+  cycles no E2W head left early in any run, because the E2W responses reach the queue within that time.
 - After a reset of one link domain, the unpacker on the side that stays up counts the responses it drops while
   draining, so its request tags run ahead of the responses queued (20 ahead after `test=sw_reset +seed=2`).
   Requests then leave only through the 32-cycle idle release, so they wait longer. Found by a probe of the
