@@ -14,6 +14,7 @@ include checks/checks.mk
 include checks/scan_shift/scan_shift.mk
 include checks/clock_tree/clock_tree.mk
 include checks/internal_checks/internal_checks.mk
+include checks/formal/formal.mk
 
 test: bench
 

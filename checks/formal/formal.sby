@@ -1,0 +1,42 @@
+[tasks]
+balance prove
+overrun prove
+balance_low low
+
+[options]
+prove: mode prove
+prove: depth 6
+low: mode bmc
+low: depth 90
+multiclock on
+
+[engines]
+prove: smtbmc yices
+low: abc bmc3
+
+[script]
+balance: read_slang --top e2w_credit -D FORMAL -D CHECK_BALANCE fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
+low: read_slang --top e2w_credit -G BALANCE_LIMIT=23 -D FORMAL -D SHORT_TRACE -D CHECK_BALANCE fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
+overrun: read_slang --top e2w_credit -D FORMAL -D CHECK_OVERRUN fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
+prep -top e2w_credit
+
+# the blocks' own assertions hold only once reset has acted
+chformal -remove a:src=msg_unpack.sv:* a:src=msg_unpack_skid.sv:* a:src=gray_pointer_rx.sv:*
+
+[files]
+rtl/fcp_pkg.sv
+rtl/sync_2ff.sv
+rtl/reset_sync.sv
+rtl/reset_handshake.sv
+rtl/gray_pointer_tx.sv
+rtl/gray_pointer_rx.sv
+rtl/clock_gate.sv
+rtl/hdr_bank_ram.sv
+rtl/data_queue_ram.sv
+rtl/msg_queue.sv
+rtl/msg_unpack_gather.sv
+rtl/msg_unpack_line.sv
+rtl/msg_unpack_skid.sv
+rtl/msg_unpack.sv
+checks/formal/cells.sv
+checks/formal/e2w_credit.sv

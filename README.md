@@ -102,12 +102,20 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   verdict on the full netlist, and the controller and reset simulations have not finished on a routed
   netlist. The scan shift simulation passes on run 12's final netlist, and the clock check fails on its final
   database as on its tree.
-- Four mutants of the last draw survive. For three, reasoning and a probe over all runs say that no input can
-  show them, with no proof yet: a credit balance bit for values of 128 and more where the balance never passes
-  24, the saturation constant of dev_tx's held credits where the sum never passes 32, and the unpacker's header
-  overrun term, which only matters for a flit that also overran its credits and is rejected for that. The
-  fourth adds header bank reads on idle cycles that no output uses. The sign-off bench may not look inside the
-  block, so only `make internal-checks` sees it (its bank read check stops every run on that mutant).
+- Four mutants of the last draw survive. For two, reasoning and a probe over all runs say that no input can
+  show them: a credit balance bit for values of 128 and more where the balance never passes 24, and the
+  unpacker's header overrun term, which only matters for a flit that also overran its credits and is rejected
+  for that. `make formal` states both as properties of the E2W credit loop (unpacker and queue, two free
+  clocks), but neither k-induction proof closes (both UNKNOWN at depth 6, and property-directed reachability
+  stopped unfinished after 14 and 17 minutes): the proofs need the loop's credit conservation written out as
+  strengthening properties. Its negative target, with the balance bound lowered to 23, fails as it should.
+  The third survivor, the saturation constant of dev_tx's held credits, is not equivalent: the unpacker counts
+  a credit into its balance when dev_tx takes it, not when a flit carries it, so a device that spends credits
+  still held in dev_tx while east transmission is stalled is not counted as an overrun, and after about
+  eleven such rounds a held field passes 255 and saturates. This was found by reading the RTL, and no bench
+  run drives a device past its credits while the east link is stalled. The fourth survivor adds header bank
+  reads on idle cycles that no output uses. The sign-off bench may not look inside the block, so only
+  `make internal-checks` sees it (its bank read check stops every run on that mutant).
 - The snoop idle release check of `make internal-checks` judges releases in 5 of the 11 runs. Its W2E direction
   stops a copy whose idle count is cut to 2 cycles, but its E2W direction only one cut to 0: with 1 or 2
   cycles no E2W head left early in any run, because the E2W responses reach the queue within that time.
@@ -140,6 +148,7 @@ stitched database.
 | `make scan-sim`, `make scan-sim-negative` | shift simulation through all 16 chains of a netlist; the negative target cuts one chain and must fail on it alone |
 | `make model` | Murphi models of the link layer (needs the Debian package rumur), outside CI |
 | `make occ-sim`, `make reset-xsim` | controller simulation and four-state reset simulation (`NETLIST=rtl` or a netlist) |
+| `make formal`, `make formal-negative` | k-induction on two properties of the E2W credit loop (fails: both proofs end UNKNOWN); the negative target lowers the balance bound and must fail |
 | `make internal-checks`, `make internal-checks-negative` | checkers bound inside the block (snoop idle release, header bank reads) over every bench run; the negative target breaks each in a copy of the RTL and must see it stopped |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`, Verilator,
