@@ -129,9 +129,10 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
 ## Running
 
 The test command is `make test`. It runs `signoff run signoff/aegaeon_fcp.toml --only lock,design,bench`.
-`.ci/run` runs it, the mutants and coverage checks, then synthesis, floorplan, power grid, scan flop swap,
-global placement and the scan stitch (`make ci-place`), the floorplan check and `signoff run --early` on the
-stitched database.
+`.ci/run` runs it, the mutants and coverage checks and the internal checks with their negative cases, with
+synthesis, floorplan, power grid, scan flop swap, global placement and the scan stitch (`make ci-place`)
+running beside them, then the floorplan check, `signoff run --early` on the stitched database, and the
+controller simulation with its negative case on the synthesized netlist.
 
 | target | does |
 |---|---|
