@@ -24,8 +24,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # routing resources
 # M2 carries half its tracks in demand, and M3 over 40%, before any adjustment. With the platform's 0.25 on
 # every layer the router still overflowed, and each of its extra passes took about 3 minutes, so only a tenth
-# is kept back here.
-set layer_adjustments {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# is kept back here. M6 is the only layer that crosses the macros east to west, so it keeps every track, and
+# M4 half of its tenth: with a tenth on both, 231 and 60 overflows stayed there (run 15).
+set layer_adjustments {M2 0.1 M3 0.1 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -49,8 +50,9 @@ proc total_overflow {text} {
     error "no total overflow in the router's summary"
 }
 
+# Ten extra passes left 29 overflows on M6, and forty cleared them in 33 minutes (runs 17 and 18).
 set guides $build_dir/8_grt.guide
-tee -variable first_route [list global_route -allow_congestion -verbose -congestion_iterations 10 \
+tee -variable first_route [list global_route -allow_congestion -verbose -congestion_iterations 40 \
     -congestion_report_file $reports/8_grt_congestion_first.rpt -guide_file $guides]
 grt::write_segments $build_dir/8_grt.segments
 estimate_parasitics -global_routing -spef_file $build_dir/8_grt.spef

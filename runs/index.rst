@@ -200,3 +200,27 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - not read
      - not read
      - 10_clock_tree_trials
+   * - 17
+     - cd5eb79 (run 16's tree)
+     - global route, M6 adjustment 0 and M4 0.05
+     - -1,040.9 (global route)
+     - -232.3 (global route)
+     - 4,018
+     - -143.2 at FF (sw_clk), -112.4 (dev_clk), global route
+     - 29 (M6 25)
+     - not run
+     - not read
+     - not read
+     - 12_second_full_pass
+   * - 18
+     - cd5eb79 (run 16's tree)
+     - global route, as run 17 with 40 extra passes
+     - -1,224.2 (global route)
+     - -230.1 (global route)
+     - 4,017
+     - -257.6 at FF (sw_clk), -380.6 (dev_clk), global route
+     - 0
+     - not run
+     - not read
+     - not read
+     - 12_second_full_pass
