@@ -60,6 +60,11 @@ run has used them yet.
      - -265.5
      - -178.4
      - not kept
+   * - 15 (adjustments of run 12)
+     - -1,579.8
+     - -228.3
+     - -321.7
+     - -394.6
    * - 17
      - -1,040.9
      - -232.3
@@ -71,6 +76,7 @@ run has used them yet.
      - -257.6
      - -380.6
 
-The extra passes detour nets out of the last crowded tiles, and the clock nets among them: hold at FF falls
-by 114 ps on sw_clk and 268 ps on dev_clk against run 17, which only a tree routed ahead of the signals, or
-repair on these parasitics, would take back. No stage repairs on the global route's parasitics yet.
+Hold on these parasitics moves with the detours the router takes around crowded tiles, clock nets included:
+run 18 reads 64 ps and 14 ps better than run 15 at FF, but 114 ps and 268 ps worse than run 17. Only a tree
+routed ahead of the signals, or repair on these parasitics, would hold it steady. No stage repairs on the
+global route's parasitics yet.
