@@ -1,6 +1,72 @@
 Second full pass
 ================
 
+Run 15 is ``make signoff`` from a clean clone of commit 09b71b4 (the frozen RTL of commit d939119) with its
+own build folder, and the locked limits reachable beside the clone so that the lock check compares them.
+Detailed routing stops after its first iteration, so that the whole pass fits one working session, and the
+sign-off command runs beside the project's own checks on the final views.
+
+Flow
+----
+
+Synthesis, floorplan, power grid, placement and repair gave the same databases as run 12, bit for bit (the
+SHA-256 of ``1_synth.v``, ``5_stitch.odb`` and ``6_dpl.odb`` match), so run 12's placed figures stand for
+this run: -182.5 ps on sw_clk and -168.9 ps on dev_clk at SS. The clock tree stage of commit a92c401 then
+built the same database as run 16, whose figures are in the clock tree trials record: -228.6 ps and
+-188.8 ps after repair, 6,301 and 694 hold buffers, and the sw_clk domain within the skew limit at SS. The
+machine was shared with other runs up to the tree, so the early stages took longer than in run 12.
+
+.. list-table:: Stage times (s)
+   :header-rows: 1
+
+   * - stage
+     - run 12
+     - run 15
+   * - synthesis
+     - 488
+     - 607
+   * - floorplan and power grid
+     - 317
+     - 477
+   * - global placement and scan stitch
+     - 762
+     - 977
+   * - repair and detailed placement
+     - 1,184
+     - 1,831
+   * - clock trees and shift pass
+     - 1,861
+     - 2,016
+   * - global route
+     - 1,911
+     - 2,257
+   * - detailed route
+     - 9,583 (two iterations)
+     - 4,742 (one iteration)
+   * - fill, final views, stream
+     - 186
+     - 156
+
+Global routing left 309 overflows (M6 231, M4 60, M5 9, M2 6), more than run 12's 190 on the old tree; the
+next section shows where they went. On its parasitics the timer read -1,579.8 ps on sw_clk and -228.3 ps on
+dev_clk at SS, and -321.7 ps and -394.6 ps of hold at FF.
+
+The one iteration of detailed routing took 79 minutes at 12 threads and 32.5 GB at most. The router counted
+151,291 violations at its end (run 12: 158,360 after the same iteration), and its marker file lists 54,433,
+most on M2:
+
+.. code-block:: text
+
+   Lef58EolKeepOut M2                         8023
+   Lef58SpacingEndOfLine M2                   6863
+   Short M2                                   6567
+   Recheck M2                                 4597
+   Recheck M3                                 3208
+   Lef58CutSpacingTable V3                    2201
+
+The routed wire is 2,711,533 um with 3,263,180 vias. The GDS was streamed in 96 s. ``runs/routed.png`` is
+drawn from this run's final database by ``flow/layout_png.py``.
+
 Global routing adjustments
 --------------------------
 
