@@ -146,3 +146,28 @@ Hold on these parasitics moves with the detours the router takes around crowded 
 run 18 reads 64 ps and 14 ps better than run 15 at FF, but 114 ps and 268 ps worse than run 17. Only a tree
 routed ahead of the signals, or repair on these parasitics, would hold it steady. No stage repairs on the
 global route's parasitics yet.
+
+Own checks on the final views
+-----------------------------
+
+The own checks ran beside the sign-off command, on the final database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan check
+     - 0 faults; utilization 52.11% at floorplan, 55.67% after placement
+   * - clock check
+     - CLOCK TREE FAIL, the same figures as run 16 (wires estimated from placement): at SS in func mode sw_clk
+       292.1 to 363.7 ps (skew 71.6 ps) and dev_clk 344.8 to 458.8 ps (skew 114.0 ps); sw_clk passes at TT
+       and FF, dev_clk fails skew everywhere; SLVT 11.1%
+   * - scan shift simulation
+     - SCAN PASS, all 16 chains, 5,108 cycles
+   * - controller simulation
+     - FAIL: the form of commit 09b71b4 simulates the whole netlist and timed out after 15 minutes. The form
+       of commit f5ac366, which simulates only the controllers' fan-in cone (76 cells here), passes the same
+       netlist in 79 s: 200 requests on each controller, each with exactly two full-width pulses, no runt
+   * - four-state reset simulation
+     - PASS, every control output known within 64 cycles of its clock after release

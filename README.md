@@ -7,7 +7,7 @@ between them through two-clock queues. It has APB4 registers, scan ports, and an
 each link clock. The block is built flat as one level, `aegaeon_fcp`, in ASAP7, from SystemVerilog RTL through
 the project's own OpenROAD Tcl stages under make.
 
-![routed layout, run 12](runs/routed.png)
+![routed layout, run 15](runs/routed.png)
 
 ## Documents
 
@@ -22,14 +22,21 @@ the project's own OpenROAD Tcl stages under make.
 ## Status
 
 The block is not signed off. The bench passes every run and the mutants, coverage and internal checks pass, but
-placed timing is far from the targets, the netlist is four times its planned size, and the clock trees miss
-their limits. Run 12 is the first run of the whole flow on the full netlist (`runs/11_first_full_pass.rst`).
-Figures name their source: the bench, mutants and coverage figures come from the commits named, and the flow
-figures from the runs of the run records (`runs/index.rst`). The picture above is drawn by
-`flow/layout_png.py` from run 12's final database after detailed routing and fill: cell density in blue,
-macros in orange, the keep-out hatched in red. Run 12 reached the final database and a streamed GDS (460 MB) with 37,889
-routing markers. Its sign-off command had passed design, bench, coverage, equiv, placement and grid when these
-figures were taken, and its verdict was not reached. The scan shift simulation passes on its final netlist.
+placed timing is far from the targets, the netlist is four times its planned size, the clock trees miss
+their limits, and detailed routing is far from clean. Run 15 is `make signoff` from a clean clone of commit
+09b71b4 (`runs/12_second_full_pass.rst`); run 12 was the first run of the whole flow
+(`runs/11_first_full_pass.rst`). Figures name their source: the bench, mutants and coverage figures come from
+the commits named, and the flow figures from the runs of the run records (`runs/index.rst`). The picture
+above is drawn by `flow/layout_png.py` from run 15's final database after one iteration of detailed routing
+and fill: cell density in blue, macros in orange, the keep-out hatched in red.
+
+Run 15 reached the final database and the GDS in 3 hours 39 minutes. Its own checks on the final views
+gave: floorplan check 0 faults, scan shift SCAN PASS, four-state reset PASS, clock check CLOCK TREE FAIL
+(dev_clk insertion and skew), and a controller simulation that timed out on the whole netlist (the cone form
+of commit f5ac366 passes the same netlist). The sign-off command had passed lock, design, bench, structure,
+coverage, equiv, gatesim, mutants and placement, with size open on the pending list, when these figures were
+taken; its remaining checks (the layout, decks, timing and goals groups) were still running, and its verdict
+was not yet given.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -41,23 +48,23 @@ figures were taken, and its verdict was not reached. The scan shift simulation p
 | coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | `make coverage`, commit 6927b99 | met |
 | internal checks | every bench run passes the bound checkers | 11 of 11; all three broken copies stopped, the E2W snoop case only with its idle count cut to 0 | `make internal-checks`, `make internal-checks-negative`, commit 3dff2ad | met |
 | setup, func and capture, SS, 5% OCV, placed | slack >= -44 ps (sw_clk), -50 ps (dev_clk) at placement | sw_clk -182.5 ps, dev_clk -168.9 ps (run 12, the best so far) | run 12, after repair and detailed placement | open |
-| setup, func, SS, global route estimate | slack >= 0 | sw_clk -1,315.6 ps, dev_clk -265.5 ps, no repair on this estimate | run 12, global route | open |
+| setup, func, SS, global route estimate | slack >= 0 | sw_clk -1,579.8 ps, dev_clk -228.3 ps (run 15); -1,224.2 ps and -230.1 ps with the routing adjustments of run 18; no repair on this estimate | runs 15 and 18, global route | open |
 | setup, shift | slack >= 0 | +613 ps over the whole design | run 12, after repair and detailed placement | met at placement |
 | constraints in every mode (`signoff run --early`) | sdc, constrained, exceptions, taps | all pass: sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, taps 2 of 2 | run 8's stitched database with the constraints of commit 3bf160e | met |
-| hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at SS and FF, for 11,018 hold buffers and 1,447 in the shift pass; -178.4 ps with the global route estimate | run 12 | open |
-| global routing | no overflow | 190 overflows over the south half of the spine (948 in run 10) | run 12 | open |
-| detailed routing | no marker | 37,889 markers after two iterations (M2 and M3 most), 2,744,328 um of wire after the first | run 12 | open |
-| sign-off command in full, every mode | SIGNOFF PASS | not reached: run 12's `make signoff` had streamed the GDS and started the sign-off command when these figures were taken | run 12 | open |
-| insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 398.6 to 489.6 ps, dev_clk 440.6 to 539.0 ps; up to 598.7 ps in capture mode; register domain at most 254.9 ps | own clock check on run 12's tree and final database (`make clock-check`), wires estimated from placement | open |
-| skew per domain, every mode and corner | 80 ps | sw_clk 53.8 to 91.0 ps, dev_clk 92.5 to 98.4 ps, register domain under 19 ps | same | open |
-| SLVT share | at most 28% of cells | 11.2% after the tree | same | met so far |
+| hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at FF and +7.0 ps at SS, for 6,301 hold buffers and 694 in the shift pass; -394.6 ps at FF with the global route estimate | run 15 | open |
+| global routing | no overflow | 309 overflows (M6 231, M4 60) in run 15; 0 on the same tree with M6 kept whole, M4 at 0.05 and 40 extra passes (run 18), the settings now in the flow | runs 15 and 18 | met in run 18, not yet in a full run |
+| detailed routing | no marker | 54,433 markers after one iteration (M2 most; 151,291 in the router's own count), 2,711,533 um of wire; run 12 left 37,889 after two | run 15 | open |
+| sign-off command in full, every mode | SIGNOFF PASS | not yet given: run 15's sign-off command was still running its layout, decks and timing checks when these figures were taken | run 15 | open |
+| insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 292.1 to 363.7 ps, dev_clk 344.8 to 458.8 ps; up to 520.4 ps (dev_clk, shift); sw_clk within the limit at TT and FF; register domain at most 258.9 ps | own clock check on run 15's final database (`make clock-check`), wires estimated from placement | open |
+| skew per domain, every mode and corner | 80 ps | sw_clk 53.3 to 71.6 ps, dev_clk 107.8 to 114.0 ps, register domain under 20 ps | same | met for sw_clk and the register domain, open for dev_clk |
+| SLVT share | at most 28% of cells | 11.1% | same | met |
 | static IR drop | 3% per rail | not run | | open |
 | utilization at floorplan | 52% | 52.11% | floorplan report of run 12 | met |
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 212,105 after synthesis, 217,791 after repair | run 12 | open |
-| scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 12's final netlist after detailed routing, 5,108 cycles; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim NETLIST=build/aegaeon_fcp/final.v`, `make scan-sim-negative` | met |
-| sign-off checks reached in run 12 | pass | design, bench, coverage, equiv, placement and grid pass; size is open (193,060 cells against 144,000); structure failed on 8 constant read data bits and 21 unread APB inputs, which are listed under `[[allow]]` since commit 0589bdb, and `--only structure` then passes 7 of 7 on the same database | run 12's `signoff run`, in progress when these figures were taken | open |
-| controller simulation, 200 requests | two full pulses, no runt | PASS on run 12's final netlist: 200 requests on each controller, each with exactly two full-width pulses, no runt, in the controllers' fan-in cone of 124 cells; the copy with a swapped mode mux fails on u_occ_sw alone | `make occ-sim NETLIST=build/aegaeon_fcp/final.v`, `make occ-sim-negative`, commit f5ac366 | met |
-| four-state reset simulation (Icarus) | no control output unknown after reset | PASS on run 12's final netlist: every control output known within 64 cycles of its clock after release (8.5 minutes) | `make reset-xsim NETLIST=build/aegaeon_fcp/final.v`, commit 09b71b4 | met |
+| scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 15's final netlist, 5,108 cycles; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim NETLIST=build/aegaeon_fcp/final.v` in run 15's `make signoff`, `make scan-sim-negative` | met |
+| sign-off checks reached in run 15 | pass | lock, design, bench, structure, coverage, equiv, gatesim (22 of 22, synthesized and final netlists), mutants and placement pass; size is open (193,060 cells against 144,000) | run 15's `signoff run`, in progress when these figures were taken | open |
+| controller simulation, 200 requests | two full pulses, no runt | PASS on run 15's final netlist: 200 requests on each controller, each with exactly two full-width pulses, no runt, in the controllers' fan-in cone of 76 cells (79 s); the copy with a swapped mode mux fails on u_occ_sw alone. Run 15's own `make signoff` ran the form of commit 09b71b4, which simulates the whole netlist and timed out after 15 minutes | `make occ-sim NETLIST=build/aegaeon_fcp/final.v`, `make occ-sim-negative`, commit f5ac366 | met |
+| four-state reset simulation (Icarus) | no control output unknown after reset | PASS on run 15's final netlist (and on run 12's): every control output known within 64 cycles of its clock after release | `make reset-xsim NETLIST=build/aegaeon_fcp/final.v` in run 15's `make signoff`, commit 09b71b4 | met |
 | protocol models | no error, under five minutes each | both pass (1.55 M and 1.11 M states, 34 s and 14 s) | `make model` | met |
 
 ### RTL freeze
@@ -82,8 +89,8 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
 - The netlist is about four times the first estimate, mainly the unpackers' saved state and crossbars and the
   west transmitter's flit buffer (runs, trial synthesis), and the timing work of this round added flop copies.
   The size check fails against the locked limits.
-- Run 12's clock trees miss the 350 ps insertion limit by up to 249 ps at SS (dev_clk in capture mode) and the 80 ps skew
-  limit by up to 18 ps. The stage of commit a92c401 builds the trees from a buffer at each link clock pin,
+- Run 12's clock trees missed the 350 ps insertion limit by up to 249 ps at SS (dev_clk in capture mode) and the
+  80 ps skew limit by up to 18 ps. The stage of commit a92c401 builds the trees from a buffer at each link clock pin,
   without the tree builder's latency balancing, and comes about 100 ps earlier on run 5's placement (run 13).
   With repair on run 12's placement (run 16) the sw_clk domain reaches 363.7 ps with 71.6 ps of skew at SS in
   func mode, and the dev_clk domain 458.8 ps with 113.9 ps, its latest sinks the write clocks of the E2W
@@ -94,14 +101,16 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   cycle in the measured window fails the check.
 - In capture mode the register domain takes scan_clk through its plain test mux on every cycle while scan_en
   is low, so it captures more than once before the link domains' pulses. It needs a gate of its own.
-- Global routing of run 12 leaves 190 overflows over the south half of the spine (948 in run 10, before the
-  channels in front of the queue columns' pins were widened), and detailed routing left 37,889 markers after
-  two iterations of about 70 minutes each. Larger global routing adjustments on the lower layers only moved
-  the overflow to M4 and M6 (6,058, run 14), so the netlist's wiring does not fit at the present density.
-- `make signoff` of run 12 reached the final database and the GDS, but the sign-off command has not given a
-  verdict on the full netlist, and the controller and reset simulations have not finished on a routed
-  netlist. The scan shift simulation passes on run 12's final netlist, and the clock check fails on its final
-  database as on its tree.
+- Global routing of run 15 left 309 overflows, 231 on M6, the only layer that crosses the macros east to west.
+  Keeping every M6 track, half of M4's tenth and 40 extra passes cleared them on the same tree (run 18), and
+  the flow now has those settings, but no full run has used them yet, and the detours cost up to 268 ps of
+  hold on the global route's estimate. Detailed routing stops after one iteration to fit the session, and run
+  15 left 54,433 markers, most of them on M2 (run 12 left 37,889 after two iterations of about 70 minutes
+  each). Larger adjustments on the lower layers only moved the overflow to M4 and M6 (6,058, run 14), so the
+  netlist's wiring is tight at the present density.
+- `make signoff` of run 15 reached the final database and the GDS, and its own checks ran on them (see
+  Status). The controller simulation of that commit timed out on the whole netlist; the cone form that
+  replaced it passes the same netlist, but only outside that run.
 - Four mutants of the last draw survive. For two, reasoning and a probe over all runs say that no input can
   show them: a credit balance bit for values of 128 and more where the balance never passes 24, and the
   unpacker's header overrun term, which only matters for a flit that also overran its credits and is rejected
