@@ -180,3 +180,10 @@ The SLVT share is 11.1%. The stage took 22.9 minutes and the shift pass 8.9, wit
 
 Not run. Global and detailed routing on this tree. A macro column far from every dev_clk flop needs a buffer
 of its own near the column, which the stage does not place yet.
+
+Run 19 placed each macro clock buffer whose pin lies over 60 um from its feeding buffer halfway between the
+two, on run 12's placement with repair, to bring the E2W header bank write clocks into the flops' range. It
+moved them, but the latest dev_clk sink at SS in func mode was then a flop of the E2W unpacker's write data
+(``u_e2w_unpack.dat_wr_data[152]``) at 460.5 ps, against 458.8 ps for the bank pin before, and the earliest
+stayed the device replay buffer's clock pin at 344.9 ps. The dev_clk tree itself reaches that corner late, so
+the change was not kept. It also added 514 hold buffers.

@@ -224,3 +224,15 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - not read
      - not read
      - 12_second_full_pass
+   * - 19
+     - cd5eb79 (run 12's placement), tree stage of a92c401 with macro buffers moved halfway to far pins
+     - clock trees, repair, shift hold pass
+     - -228.6 after the tree
+     - -183.0 after the tree
+     - 4,045
+     - +5.0 at FF; 6,815 and 693 hold buffers
+     - not run
+     - not run
+     - not read
+     - not read
+     - 10_clock_tree_trials
