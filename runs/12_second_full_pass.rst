@@ -171,3 +171,49 @@ The own checks ran beside the sign-off command, on the final database and netlis
        netlist in 79 s: 200 requests on each controller, each with exactly two full-width pulses, no runt
    * - four-state reset simulation
      - PASS, every control output known within 64 cycles of its clock after release
+
+Sign-off command
+----------------
+
+The sign-off command started at 05:14 on the final views, with 8 cores, and gave these results in the order
+they came. The timing, grid, routing, power, IR, LVS and goals checks were still running when this record was
+written: after the deck windows, the command ran its timer sessions one at a time, about 19 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock
+     - PASS, 2 of 2 (the locked limits reached beside the clone)
+   * - size
+     - OPEN, on the pending list: 193,060 cells, buffers and ties aside, against at most 144,000
+   * - design, bench, structure, coverage, equiv, gatesim, mutants, placement
+     - PASS; gatesim 22 of 22 on the synthesized and final netlists; mutants with the same four survivors
+   * - frozen, rebuilt, antenna
+     - N/A (nothing frozen, no rebuilt view, no antenna rules in the kit)
+   * - drc
+     - FAIL, 3 of 21 rules pass on 173 of the die's 864 windows (4,288 s); 101,771 further markers lie in rules
+       that stock blocks break too and are not judged
+   * - rtl
+     - FAIL, 4 of 6 items: 258 of 37,863 registers undecided, and one macro input
+       (``u_dev_tx.u_replay_ram.gen_macro[0].macro/wd_in[0]``) differs from the RTL; 49 registers of the RTL
+       have no partner in the netlist (``u_e2w_unpack.balance[0].short_state[7:5]`` and
+       ``short_committed[7:5]`` among them), and every difference comes through them
+
+The deck's failing rules, with the first markers it names:
+
+.. code-block:: text
+
+   rule/M4.AUX.3   964 of 'M4 may not bend'                         at (315.04, 100.18) ...
+   rule/M4.S.1     990 of 'Min. vertical spacing between M4 : 24nm'    at (315.09, 100.15) ...
+   rule/M4.S.2     949 of 'Min. horizontal spacing between M4 : 40nm'  at (311.21, 104.65) ...
+   rule/M5.S.2     110 of 'Min. vertical spacing between M5 : 40nm'    at (317.44, 109.57) ...
+   rule/M6.S.2      24 of 'Min. horizontal spacing between M6 : 40nm'  at (311.32, 103.12) ...
+   rule/M3.W.1       8 of 'Min. width of M3 : 18nm'                    at (171.95, 159.29) ...
+
+Most of the judged markers lie around x = 311 to 318 um, y = 100 to 110 um, just north of the keep-out in the
+east band, where the router's unfinished iteration left the most wiring. The rtl check's unpartnered
+registers are the thermometer copies of the E2W credit balance, which synthesis recoded; the check asks for
+such registers to keep their names or to be listed under ``[[retimed]]``, which has not been done, so the
+difference at the replay buffer's write data is not yet explained.

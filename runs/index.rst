@@ -188,6 +188,18 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - not read
      - not read
      - 11_first_full_pass
+   * - 15
+     - 09b71b4 (RTL d939119), clean clone, ``make signoff``
+     - detailed route (one iteration), fill, final database, GDS, sign-off command
+     - -182.5 placed (run 12's placement); -228.6 after the tree; -1,579.8 (global route)
+     - -168.9 placed; -188.8 after the tree; -228.3 (global route)
+     - 4,018 (global route)
+     - +5.0 at FF after the tree, 6,301 and 694 hold buffers; -394.6 at FF (global route)
+     - 309 (M6 231, M4 60)
+     - 54,433 router markers (151,291 in its own count); sign-off deck on 173 of 864 windows fails 18 of 21 rules
+     - 217,791 after repair
+     - 29,496 cells at synthesis
+     - 12_second_full_pass
    * - 16
      - cd5eb79 (run 12's placement), tree stage of a92c401
      - clock trees, repair, shift hold pass
