@@ -133,6 +133,13 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   draining, so its request tags run ahead of the responses queued (20 ahead after `test=sw_reset +seed=2`).
   Requests then leave only through the 32-cycle idle release, so they wait longer. Found by a probe of the
   internal checks; no run measures the delay yet.
+- The sign-off rtl check fails on run 15: 49 registers of the RTL have no partner in the netlist (the
+  thermometer copies `short_state` and `short_committed` of the E2W credit balance among them), and 258
+  registers and one write data pin of the device replay buffer differ through them. Synthesis recoded those
+  registers; they are neither kept by name nor listed under `[[retimed]]` yet, so the difference is not yet
+  explained. The equiv check (final against synthesized netlist) and gatesim pass on the same netlists.
+- The sign-off DRC deck fails 18 of its 21 judged rules on run 15's sampled windows, most markers on M4 and M5
+  just north of the keep-out, after a single iteration of detailed routing.
 - The design is flat, so there is no flat-timing check across levels.
 - Every miss above stands in `signoff/pending`.
 
