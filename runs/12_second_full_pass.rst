@@ -216,4 +216,6 @@ Most of the judged markers lie around x = 311 to 318 um, y = 100 to 110 um, just
 east band, where the router's unfinished iteration left the most wiring. The rtl check's unpartnered
 registers are the thermometer copies of the E2W credit balance, which synthesis recoded; the check asks for
 such registers to keep their names or to be listed under ``[[retimed]]``, which has not been done, so the
-difference at the replay buffer's write data is not yet explained.
+difference at the replay buffer's write data is not yet explained. The gatesim check, which runs every bench
+run on the final netlist (the east CRC errors and the replays from that buffer among them), passes, as does
+equiv between the final and the synthesized netlists.
