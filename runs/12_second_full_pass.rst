@@ -214,8 +214,11 @@ The deck's failing rules, with the first markers it names:
 
 Most of the judged markers lie around x = 311 to 318 um, y = 100 to 110 um, just north of the keep-out in the
 east band, where the router's unfinished iteration left the most wiring. The rtl check's unpartnered
-registers are the thermometer copies of the E2W credit balance, which synthesis recoded; the check asks for
-such registers to keep their names or to be listed under ``[[retimed]]``, which has not been done, so the
-difference at the replay buffer's write data is not yet explained. The gatesim check, which runs every bench
+registers are the thermometer copies of the credit balance (``short_state`` and ``short_committed``). In the
+synthesized netlist each unpacker keeps all 8 bits of each copy for headers 1 and 2 only, bits 1 to 4 for
+headers 0, 3 and 4, and bit 1 for the two data channels: synthesis removed the copies that no count level of
+their field can select. The check asks for such registers to keep their names or to be listed under
+``[[retimed]]``, which has not been done, so the difference at the replay buffer's write data is not yet
+explained. The gatesim check, which runs every bench
 run on the final netlist (the east CRC errors and the replays from that buffer among them), passes, as does
 equiv between the final and the synthesized netlists.
