@@ -176,7 +176,7 @@ Sign-off command
 ----------------
 
 The sign-off command started at 05:14 on the final views, with 8 cores, and gave these results in the order
-they came. The timing, grid, routing, power, IR, LVS and goals checks were still running when this record was
+they came. The timing, grid, routing, IR and goals checks were still running when this record was
 written: after the deck windows, the command ran its timer sessions one at a time, about 19 minutes each.
 
 .. list-table::
@@ -200,6 +200,12 @@ written: after the deck windows, the command ran its timer sessions one at a tim
        (``u_dev_tx.u_replay_ram.gen_macro[0].macro/wd_in[0]``) differs from the RTL; 49 registers of the RTL
        have no partner in the netlist (``u_e2w_unpack.balance[0].short_state[7:5]`` and
        ``short_committed[7:5]`` among them), and every difference comes through them
+   * - power
+     - PASS, 6 of 6 (activity from a run without cell delays; the macros' power only as their Liberty states)
+   * - lvs
+     - FAIL, 6 of 7 items: 6,632 shorts, among them VDD to VSS and signal nets to ports (``_115785_`` to
+       ``scan_in[9]``, ``host_tx_data[69]`` to ``net1064``); the kit has no LVS deck, so the GDS's metal and
+       vias were traced to the cells' pins, with the macros as their LEF pins
 
 The deck's failing rules, with the first markers it names:
 
@@ -212,7 +218,8 @@ The deck's failing rules, with the first markers it names:
    rule/M6.S.2      24 of 'Min. horizontal spacing between M6 : 40nm'  at (311.32, 103.12) ...
    rule/M3.W.1       8 of 'Min. width of M3 : 18nm'                    at (171.95, 159.29) ...
 
-Most of the judged markers lie around x = 311 to 318 um, y = 100 to 110 um, just north of the keep-out in the
+The shorts that LVS traces are the router's own: one iteration leaves shorts on M2 to M4 by the thousand
+(``9_drt.txt``), the supply rails among them. Most of the judged DRC markers lie around x = 311 to 318 um, y = 100 to 110 um, just north of the keep-out in the
 east band, where the router's unfinished iteration left the most wiring. The rtl check's unpartnered
 registers are the thermometer copies of the credit balance (``short_state`` and ``short_committed``). In the
 synthesized netlist each unpacker keeps all 8 bits of each copy for headers 1 and 2 only, bits 1 to 4 for

@@ -34,10 +34,11 @@ Run 15 reached the final database and the GDS in 3 hours 39 minutes. Its own che
 gave: floorplan check 0 faults, scan shift SCAN PASS, four-state reset PASS, clock check CLOCK TREE FAIL
 (dev_clk insertion and skew), and a controller simulation that timed out on the whole netlist (the cone form
 of commit f5ac366 passes the same netlist). The sign-off command passed lock, design, bench, structure,
-coverage, equiv, gatesim, mutants and placement, with size open on the pending list, and failed drc (18 of
-21 rules on the sampled windows, after one iteration of detailed routing) and rtl (registers that synthesis
-recoded are not yet listed). Its timing, grid, routing, power, IR, LVS and goals checks were still running,
-one timer session at a time, when these figures were taken, so its verdict was not yet given.
+coverage, equiv, gatesim, mutants, placement and power, with size open on the pending list, and failed drc
+(18 of 21 rules on the sampled windows), lvs (6,632 shorts, VDD to VSS among them) after one iteration of
+detailed routing, and rtl (registers that synthesis recoded are not yet listed). Its timing, grid, routing,
+IR and goals checks were still running, one timer session at a time, when these figures were taken, so its
+verdict was not yet given.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -55,7 +56,7 @@ one timer session at a time, when these figures were taken, so its verdict was n
 | hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at FF and +7.0 ps at SS, for 6,301 hold buffers and 694 in the shift pass; -394.6 ps at FF with the global route estimate | run 15 | open |
 | global routing | no overflow | 309 overflows (M6 231, M4 60) in run 15; 0 on the same tree with M6 kept whole, M4 at 0.05 and 40 extra passes (run 18), the settings now in the flow | runs 15 and 18 | met in run 18, not yet in a full run |
 | detailed routing | no marker | 54,433 markers after one iteration (M2 most; 151,291 in the router's own count), 2,711,533 um of wire; run 12 left 37,889 after two | run 15 | open |
-| sign-off command in full, every mode | SIGNOFF PASS | not yet given; drc and rtl already FAIL, and the timing, layout and goals checks were still running when these figures were taken | run 15 | open |
+| sign-off command in full, every mode | SIGNOFF PASS | not yet given; drc, lvs and rtl already FAIL, and the timing, grid, routing, IR and goals checks were still running when these figures were taken | run 15 | open |
 | insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 292.1 to 363.7 ps, dev_clk 344.8 to 458.8 ps; up to 520.4 ps (dev_clk, shift); sw_clk within the limit at TT and FF; register domain at most 258.9 ps | own clock check on run 15's final database (`make clock-check`), wires estimated from placement | open |
 | skew per domain, every mode and corner | 80 ps | sw_clk 53.3 to 71.6 ps, dev_clk 107.8 to 114.0 ps, register domain under 20 ps | same | met for sw_clk and the register domain, open for dev_clk |
 | SLVT share | at most 28% of cells | 11.1% | same | met |
@@ -63,7 +64,7 @@ one timer session at a time, when these figures were taken, so its verdict was n
 | utilization at floorplan | 52% | 52.11% | floorplan report of run 12 | met |
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 212,105 after synthesis, 217,791 after repair | run 12 | open |
 | scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 15's final netlist, 5,108 cycles; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim NETLIST=build/aegaeon_fcp/final.v` in run 15's `make signoff`, `make scan-sim-negative` | met |
-| sign-off checks reached in run 15 | pass | lock, design, bench, structure, coverage, equiv, gatesim (22 of 22, synthesized and final netlists), mutants and placement pass; size is open (193,060 cells against 144,000); drc fails 18 of 21 rules on 173 of 864 windows; rtl fails on 49 recoded registers of the E2W credit balance and what comes through them | run 15's `signoff run` | open |
+| sign-off checks reached in run 15 | pass | lock, design, bench, structure, coverage, equiv, gatesim (22 of 22, synthesized and final netlists), mutants, placement and power pass; size is open (193,060 cells against 144,000); drc fails 18 of 21 rules on 173 of 864 windows; lvs finds 6,632 shorts, VDD to VSS among them; rtl fails on 49 recoded registers of the E2W credit balance and what comes through them | run 15's `signoff run` | open |
 | controller simulation, 200 requests | two full pulses, no runt | PASS on run 15's final netlist: 200 requests on each controller, each with exactly two full-width pulses, no runt, in the controllers' fan-in cone of 76 cells (79 s); the copy with a swapped mode mux fails on u_occ_sw alone. Run 15's own `make signoff` ran the form of commit 09b71b4, which simulates the whole netlist and timed out after 15 minutes | `make occ-sim NETLIST=build/aegaeon_fcp/final.v`, `make occ-sim-negative`, commit f5ac366 | met |
 | four-state reset simulation (Icarus) | no control output unknown after reset | PASS on run 15's final netlist (and on run 12's): every control output known within 64 cycles of its clock after release | `make reset-xsim NETLIST=build/aegaeon_fcp/final.v` in run 15's `make signoff`, commit 09b71b4 | met |
 | protocol models | no error, under five minutes each | both pass (1.55 M and 1.11 M states, 34 s and 14 s) | `make model` | met |
