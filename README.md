@@ -140,7 +140,8 @@ commit. At the planned 52% starting utilization the synthesized netlist of that 
   registers; they are neither kept by name nor listed under `[[retimed]]` yet, so the difference is not yet
   explained. The equiv check (final against synthesized netlist) and gatesim pass on the same netlists.
 - The sign-off DRC deck fails 18 of its 21 judged rules on run 15's sampled windows, most markers on M4 and M5
-  just north of the keep-out, after a single iteration of detailed routing.
+  just north of the keep-out, and LVS traces 6,632 shorts, VDD to VSS among them, after a single iteration of
+  detailed routing.
 - The design is flat, so there is no flat-timing check across levels.
 - Every miss above stands in `signoff/pending`.
 
