@@ -167,7 +167,7 @@ controller simulation with its negative case on the synthesized netlist.
 | `make clock-check`, `make clock-check-negative` | insertion and skew per domain, mode and corner, and the SLVT share; the negative target delays one sink and must fail |
 | `make scan-sim`, `make scan-sim-negative` | shift simulation through all 16 chains of a netlist; the negative target cuts one chain and must fail on it alone |
 | `make model` | Murphi models of the link layer (needs the Debian package rumur), outside CI |
-| `make occ-sim`, `make reset-xsim` | controller simulation and four-state reset simulation (`NETLIST=rtl` or a netlist) |
+| `make occ-sim`, `make occ-sim-negative`, `make reset-xsim` | controller simulation on the controllers' fan-in cone, its negative case with a swapped mode mux, and four-state reset simulation (`NETLIST=rtl` or a netlist) |
 | `make formal`, `make formal-negative` | k-induction on two properties of the E2W credit loop (fails: both proofs end UNKNOWN); the negative target lowers the balance bound and must fail |
 | `make internal-checks`, `make internal-checks-negative` | checkers bound inside the block (snoop idle release, header bank reads) over every bench run; the negative target breaks each in a copy of the RTL and must see it stopped |
 
