@@ -229,3 +229,27 @@ their field can select. The check asks for such registers to keep their names or
 explained. The gatesim check, which runs every bench
 run on the final netlist (the east CRC errors and the replays from that buffer among them), passes, as does
 equiv between the final and the synthesized netlists.
+
+Three of the nine timer sessions had finished when this record was written. Their reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in the command's folder), on parasitics extracted from the
+routed database, give these worst paths:
+
+.. list-table:: Worst slack in the finished timer sessions (ns)
+   :header-rows: 1
+
+   * - session
+     - setup
+     - hold
+   * - capture, SS
+     - -2.084 (sw_clk, ``u_e2w_pack.slots.count[0]`` to ``u_e2w_pack.choose.sel_unit[75]``)
+     - -0.465 (dev_clk, ``u_e2w_unpack.dat_wr_data[48]`` to ``u_e2w_queue.dat_staged_data[48]``)
+   * - func, TT
+     - -1.559
+     - -0.455
+   * - shift, SS
+     - +0.110
+     - -0.464
+
+No stage repairs after the tree, so setup carries the long routed nets of the packers' control, and hold
+the late dev_clk branch at the E2W unpacker's write data, whose flops the clock check already shows as the
+latest dev_clk sinks (run 19).

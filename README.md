@@ -51,9 +51,10 @@ verdict was not yet given.
 | internal checks | every bench run passes the bound checkers | 11 of 11; all three broken copies stopped, the E2W snoop case only with its idle count cut to 0 | `make internal-checks`, `make internal-checks-negative`, commit 3dff2ad | met |
 | setup, func and capture, SS, 5% OCV, placed | slack >= -44 ps (sw_clk), -50 ps (dev_clk) at placement | sw_clk -182.5 ps, dev_clk -168.9 ps (run 12, the best so far) | run 12, after repair and detailed placement | open |
 | setup, func, SS, global route estimate | slack >= 0 | sw_clk -1,579.8 ps, dev_clk -228.3 ps (run 15); -1,224.2 ps and -230.1 ps with the routing adjustments of run 18; no repair on this estimate | runs 15 and 18, global route | open |
+| setup, routed, sign-off timer | slack >= 0 | -2.084 ns (sw_clk, capture SS) and -1.559 ns (func TT) in the three sessions the sign-off command had finished; shift SS +0.110 ns | run 15, `timing/*/setup.rpt` of its sign-off run | open |
 | setup, shift | slack >= 0 | +613 ps over the whole design | run 12, after repair and detailed placement | met at placement |
 | constraints in every mode (`signoff run --early`) | sdc, constrained, exceptions, taps | all pass: sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, taps 2 of 2 | run 8's stitched database with the constraints of commit 3bf160e | met |
-| hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at FF and +7.0 ps at SS, for 6,301 hold buffers and 694 in the shift pass; -394.6 ps at FF with the global route estimate | run 15 | open |
+| hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at FF and +7.0 ps at SS, for 6,301 hold buffers and 694 in the shift pass; -394.6 ps at FF with the global route estimate; -465 ps (dev_clk, capture SS) in the sign-off command's finished timer sessions on the routed database | run 15 | open |
 | global routing | no overflow | 309 overflows (M6 231, M4 60) in run 15; 0 on the same tree with M6 kept whole, M4 at 0.05 and 40 extra passes (run 18), the settings now in the flow | runs 15 and 18 | met in run 18, not yet in a full run |
 | detailed routing | no marker | 54,433 markers after one iteration (M2 most; 151,291 in the router's own count), 2,711,533 um of wire; run 12 left 37,889 after two | run 15 | open |
 | sign-off command in full, every mode | SIGNOFF PASS | not yet given; drc, lvs and rtl already FAIL, and the timing, grid, routing, IR and goals checks were still running when these figures were taken | run 15 | open |
