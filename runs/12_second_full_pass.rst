@@ -176,8 +176,9 @@ Sign-off command
 ----------------
 
 The sign-off command started at 05:14 on the final views, with 8 cores, and gave these results in the order
-they came. The timing, grid, routing, IR and goals checks were still running when this record was
-written: after the deck windows, the command ran its timer sessions one at a time, about 19 minutes each.
+they came. The timing, grid, routing, IR and goals checks were still running when the run was stopped at 07:28, at
+the end of the working session, so the command gave no verdict: after the deck windows, it ran its timer
+sessions one at a time, about 19 minutes each, and three of the nine had finished.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +231,7 @@ explained. The gatesim check, which runs every bench
 run on the final netlist (the east CRC errors and the replays from that buffer among them), passes, as does
 equiv between the final and the synthesized netlists.
 
-Three of the nine timer sessions had finished when this record was written. Their reports
+Three of the nine timer sessions had finished when the run was stopped. Their reports
 (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in the command's folder), on parasitics extracted from the
 routed database, give these worst paths:
 

@@ -37,8 +37,8 @@ of commit f5ac366 passes the same netlist). The sign-off command passed lock, de
 coverage, equiv, gatesim, mutants, placement and power, with size open on the pending list, and failed drc
 (18 of 21 rules on the sampled windows), lvs (6,632 shorts, VDD to VSS among them) after one iteration of
 detailed routing, and rtl (registers that synthesis recoded are not yet listed). Its timing, grid, routing,
-IR and goals checks were still running, one timer session at a time, when these figures were taken, so its
-verdict was not yet given.
+IR and goals checks were still running, one timer session at a time, when the run was stopped at the end of
+the working session, 2 hours 14 minutes after the command started, so no verdict was given.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -57,7 +57,7 @@ verdict was not yet given.
 | hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at FF and +7.0 ps at SS, for 6,301 hold buffers and 694 in the shift pass; -394.6 ps at FF with the global route estimate; -465 ps (dev_clk, capture SS) in the sign-off command's finished timer sessions on the routed database | run 15 | open |
 | global routing | no overflow | 309 overflows (M6 231, M4 60) in run 15; 0 on the same tree with M6 kept whole, M4 at 0.05 and 40 extra passes (run 18), the settings now in the flow | runs 15 and 18 | met in run 18, not yet in a full run |
 | detailed routing | no marker | 54,433 markers after one iteration (M2 most; 151,291 in the router's own count), 2,711,533 um of wire; run 12 left 37,889 after two | run 15 | open |
-| sign-off command in full, every mode | SIGNOFF PASS | not yet given; drc, lvs and rtl already FAIL, and the timing, grid, routing, IR and goals checks were still running when these figures were taken | run 15 | open |
+| sign-off command in full, every mode | SIGNOFF PASS | not given: drc, lvs and rtl FAIL, and the run was stopped at the end of the working session with the timing, grid, routing, IR and goals checks still running | run 15 | open |
 | insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 292.1 to 363.7 ps, dev_clk 344.8 to 458.8 ps; up to 520.4 ps (dev_clk, shift); sw_clk within the limit at TT and FF; register domain at most 258.9 ps | own clock check on run 15's final database (`make clock-check`), wires estimated from placement | open |
 | skew per domain, every mode and corner | 80 ps | sw_clk 53.3 to 71.6 ps, dev_clk 107.8 to 114.0 ps, register domain under 20 ps | same | met for sw_clk and the register domain, open for dev_clk |
 | SLVT share | at most 28% of cells | 11.1% | same | met |
