@@ -51,8 +51,9 @@ SIGNOFF_STEPS := signoff-command signoff-layout signoff-scan signoff-occ signoff
 signoff: final
 	$(MAKE) -k -j $(words $(SIGNOFF_STEPS)) --output-sync=target $(SIGNOFF_STEPS)
 
+# --record writes the run's main figures to runs/signoff.csv, which the record check of later runs compares with
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --record
 signoff-layout:
 	@status=0; \
 	$(MAKE) floorplan-check || status=1; \
