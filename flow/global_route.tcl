@@ -74,6 +74,16 @@ proc clock_slacks {} {
 }
 set route_slacks [clock_slacks]
 
+# endpoints below 0 ps of hold at each corner
+proc hold_endpoints {} {
+    set counts {}
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+        lappend counts "$corner [llength $paths]"
+    }
+    return [join $counts ", "]
+}
+
 # repair on the routing estimate
 # Nets of the cells between the macro columns climb over the macros, so the routes are far longer than the
 # placement estimate, and x1 flops drive them with slews past a nanosecond. repair_design here took 93 minutes
@@ -90,8 +100,25 @@ repair_timing -setup -repair_tns 0 -max_passes 30 -max_iterations 100 -skip_last
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing -spef_file $build_dir/8_grt.spef
+estimate_parasitics -global_routing
 set repair_slacks [clock_slacks]
+
+# hold on the routing estimate
+# The clock branches that cross the macro columns detour round them on the route, so neighbouring leaves are
+# reached up to 265 ps apart and about 2,300 endpoints miss hold at FF that met it after the tree (run 23). On
+# run 23's repaired route one round inserted 6,772 buffers in 34 minutes and left 65 endpoints, -63.8 ps at
+# worst, once the new buffers were routed; a second round inserted 134 and left 5, -26.7 ps at worst (run 26).
+set hold_rounds {}
+foreach round {1 2} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    lappend hold_rounds [hold_endpoints]
+}
+estimate_parasitics -global_routing -spef_file $build_dir/8_grt.spef
+set hold_slacks [clock_slacks]
 
 # antennas
 repair_antennas
@@ -181,6 +208,12 @@ puts $report [join $design_slacks \n]
 puts $report ""
 puts $report "after the setup repair"
 puts $report [join $repair_slacks \n]
+puts $report ""
+puts $report "after the hold repair"
+puts $report [join $hold_slacks \n]
+foreach round $hold_rounds index {1 2} {
+    puts $report "endpoints below 0 ps of hold after round $index: $round"
+}
 close $report
 
 write_db $build_dir/8_grt.odb

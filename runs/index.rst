@@ -310,3 +310,41 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - not read
      - not read
      - 14_third_full_pass
+   * - 25
+     - 78a3884, run 23's tree, clock routing layers M4 to M8 (outside the requirements' M1 to M7; a
+       measurement only)
+     - first global route
+     - -245.9 (global route)
+     - -264.5 (global route)
+     - 4,061.8 (global route)
+     - -4.8 (sw_clk) and -37.5 (dev_clk) at FF, 194 endpoints below 0 (global route)
+     - 0 after 3 extra passes; every net took M8, 51,437 um of signal wire on it
+     - not run
+     - not read
+     - not read
+     - 15_route_capacity_trials
+   * - 26
+     - 78a3884, run 23's repaired global route, two rounds of hold repair on its estimate
+     - global route, hold repair
+     - -522.8 (global route, unchanged)
+     - -451.5 (global route, unchanged)
+     - not read
+     - from -207.3 to -26.7 (sw_clk) and from -77.7 to 0.0 (dev_clk) at FF; endpoints below 0 from 2,384 to 5
+       (FF) and 586 to 0 (SS); 6,906 hold buffers
+     - not read
+     - not run
+     - +6,906 buffers
+     - not read
+     - 15_route_capacity_trials
+   * - 27
+     - 78a3884, run 23's tree, first global route with -critical_nets_percentage 10
+     - first global route
+     - -1,398.4 (global route, as run 23)
+     - -435.6 (global route, as run 23)
+     - 4,059.2 (global route)
+     - -207.3 (sw_clk) and -76.2 (dev_clk) at FF, 2,225 endpoints below 0, as run 23
+     - 0 after 15 extra passes, 3,169,134 um as run 23
+     - not run
+     - not read
+     - not read
+     - 15_route_capacity_trials
