@@ -1,10 +1,14 @@
 Third full pass
 ===============
 
-Run 23 is ``make signoff`` from a clean clone of commit 78a3884: the RTL with credit returns counted when their
-flit leaves (b041e6f) and the staged write data bit from the constant (4f24495), one tie cell for each constant
-pin, repair on the global route's parasitics (9a42324), and clock clusters of at most 20 sinks within 25 um
-(78a3884). It ran at 8 threads (12 in detailed routing).
+Run 23 is ``make signoff`` from a clean clone of commit 78a3884: the RTL with credit returns counted when
+their flit leaves (b041e6f) and the staged write data bit from the constant (4f24495), one tie cell for each
+constant pin, repair on the global route's parasitics (9a42324), and clock clusters of at most 20 sinks within
+25 um (78a3884). It ran at 8 threads (12 in detailed routing). The working session ended after the detailed
+route, which killed the run as it began the final stage; a second ``make signoff`` in the same clone, pulled
+to commit 504cae3 (later commits changed only the run records, the pending list and the sign-off command's
+``--record`` flag, none of them an input of a stage), found every stage up to the detailed route current by
+its content stamps and went on from the final stage.
 
 Stages
 ------
@@ -43,7 +47,10 @@ Stages
    * - detailed route, one iteration, 12 threads
      - 71.6 min, 32.2 GB at most
      - 56,443 markers (run 15: 54,433), most on M2: end-of-line keep-out 7,457, end-of-line spacing 6,647,
-       shorts 6,000; the final views and the sign-off command came after this record was written
+       shorts 6,000
+   * - fill, final database, DEF, netlist; GDS stream
+     - 65 s; 91 s
+     - final.odb 636 MB, final.gds 459 MB, final.def 408 MB
 
 Sign-off checks on the clock-tree database
 ------------------------------------------
@@ -148,3 +155,110 @@ routing and leave more than twice as many hold misses, since the tree stage, bal
 inserted fewer hold buffers. Neither setting touches the cause above, which lies in the branches above the
 leaves. The smaller clusters stay in the flow, since the one leaf they were chosen for is the worst hold of
 run 20; the comparison is open until a routed run shows the sign-off timer's figures for both.
+
+The project's own checks on the final views
+-------------------------------------------
+
+``make signoff`` runs them beside the sign-off command on ``final.odb`` and ``final.v``:
+
+- floorplan check: 0 faults; utilization 51.98% at the floorplan and 55.47% on the final database; pins west
+  520, east 552, north 125.
+- controller simulation (fan-in cone of the final netlist): PASS, 200 requests on each controller, each with
+  exactly two full-width link pulses, no runt, no scan pulse in capture and no link pulse in shift.
+- four-state reset simulation: PASS, every control output known within 64 cycles of its clock after release.
+- scan shift through all 16 chains: SCAN PASS, 5,124 cycles (compile 1,225 s, simulation 6 s).
+- clock check: CLOCK TREE FAIL. The SLVT share (27,437 of 231,254 cells, 11.9%) and the register domain pass:
+
+.. code-block:: text
+
+   domain    mode     corner clock      sinks  min (ps)  max (ps) skew (ps)  result
+   sw        func     SS     sw_clk     20263     301.5     361.4      59.9  FAIL insertion at u_host_tx.x1_addr\[0\]$_DFF_P_/CLK
+   dev       func     SS     dev_clk    16743     344.3     434.5      90.2  FAIL insertion at u_e2w_queue.hdr_bank\[0\].ram.gen_macro\[0\].macro/wclk, skew
+   sw        func     TT     sw_clk     20263     242.4     287.7      45.3  pass
+   dev       func     FF     dev_clk    16743     237.6     326.4      88.8  FAIL skew
+   sw        shift    SS     scan_clk   20263     422.6     482.5      59.9  FAIL insertion at u_host_tx.x1_addr\[0\]$_DFF_P_/CLK
+   dev       shift    SS     scan_clk   16743     447.4     537.6      90.2  FAIL insertion at u_e2w_queue.hdr_bank\[0\].ram.gen_macro\[0\].macro/wclk, skew
+   dev       capture  SS     dev_clk    16743     377.7     468.0      90.3  FAIL insertion at u_e2w_queue.hdr_bank\[0\].ram.gen_macro\[0\].macro/wclk, skew
+
+  Against run 15 the dev_clk skew fell from 107.8 to 114.0 ps to 87.8 to 90.3 ps, still over 80 ps, and the
+  insertion limit is still missed at SS in every mode; sw_clk insertion at SS is 361.4 ps in func mode (run
+  15: 363.7 ps), still over 350 ps, with its skew within the limit.
+
+Timing in the sign-off command's timer
+--------------------------------------
+
+Worst slack of each path group in the sign-off command's timer sessions on run 23's final views (ps), read from
+its ``setup.rpt`` and ``hold.rpt`` of each mode and corner; capture mode gives the link clocks' func figures,
+and its register domain is on scan_clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - sw_clk setup / hold
+     - dev_clk setup / hold
+     - register domain setup / hold
+   * - func SS
+     - -672.6 / -212.7
+     - -615.2 / -82.7
+     - +4,071.1 / +15.8
+   * - func TT
+     - -365.2 / -222.4
+     - -65.8 / -92.3
+     - +4,272.9 / +8.5
+   * - func FF
+     - -214.4 / -237.8
+     - +126.6 / -102.1
+     - +4,384.8 / +1.1
+   * - capture FF (register domain on scan_clk)
+     - -214.4 / -237.8
+     - +126.6 / -102.1
+     - +4,374.9 / -3.2
+   * - shift SS / TT / FF (scan_clk)
+     - setup met; hold -212.7 / -222.4 / -237.8
+     -
+     -
+
+Against run 20 (run 15's views) the worst setup at SS went from -2,084 to -672.6 ps, the repair on the global
+route's estimate carrying through to the routed views, and the worst hold from -465 to -237.8 ps. The hold
+misses are those of the global route: the flow did not repair hold after the tree, which the global route
+stage now does (run 26).
+
+The sign-off command
+--------------------
+
+``make signoff`` started ``signoff run signoff/aegaeon_fcp.toml -j 8 --record`` at 18:40 of the second
+session, beside the own checks. Read from the start and end times of its tools' logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - steps
+     - when
+     - time
+   * - export of the final views, netlists, parasitics at SS (327 s), placement survey
+     - 18:40 to 18:48
+     - 8 min
+   * - bench, gate-level simulation of both netlists, activity, equiv, mutants
+     - 18:42 to 19:03
+     - about 20 min, beside the timer
+   * - timer sessions, nine (three modes at SS, TT and FF), one at a time
+     - 18:50 to 21:28
+     - 14.5 to 18 min each
+   * - drc, 173 windows, several at a time beside the timer
+     - 19:20 to 20:00
+     - 75 to 196 s a window
+   * - grid analysis of VDD; routing shapes; rtl; crossings
+     - 19:04 to 20:09
+     - beside the timer
+   * - legal placement; routing check of one tile
+     - 21:28 to 21:31
+     - 3 min
+   * - timing audit of capture mode at SS
+     - from 21:31
+     - still running after 50 minutes
+
+The timing audits of func and shift mode at SS, the grid analysis of VSS, lvs, the electrical, slack and goals
+items and the verdict were still to come when the working session had to land, and the run was stopped with it.
+Its ``runs/signoff.csv`` was never written. The figures above from the timer and the deck are read from the
+reports the command had written; none of its item counts or check results were printed.

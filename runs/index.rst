@@ -286,14 +286,17 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - 13_verdict_and_route_repair
    * - 23
      - 78a3884, clean clone, ``make signoff``
-     - detailed route, one iteration; final views and sign-off command running
-     - -232.1 placed; -250.6 after the tree; -1,398.4 first route, -522.8 after repair (global route)
-     - -217.0 after the tree; -451.5 after repair (global route)
+     - final views and own checks; the sign-off command ran over five hours and had not finished when the
+       session had to land
+     - -232.1 placed; -250.6 after the tree; -1,398.4 first route, -522.8 after repair (global route);
+       -672.6 routed (sign-off timer)
+     - -217.0 after the tree; -451.5 after repair (global route); -615.2 routed (sign-off timer)
      - 4,059.2 (global route)
      - +5.0 at FF after the tree, 3,689 hold buffers; -207.3 (sw_clk) and -77.7 (dev_clk) at FF after repair
-       (global route), 2,276 endpoints below 0
+       (global route), 2,276 endpoints below 0; -237.8 (sw_clk) and -102.1 (dev_clk) at FF routed (sign-off
+       timer)
      - 0
-     - 56,443 router markers (M2 most)
+     - 56,443 router markers (M2 most); 111,056 deck markers in 173 windows
      - 213,477 at synthesis, 217,827 after repair, +4,684 buffers on the global route
      - 29,587.5 cells at synthesis
      - 14_third_full_pass

@@ -7,7 +7,7 @@ between them through two-clock queues. It has APB4 registers, scan ports, and an
 each link clock. The block is built flat as one level, `aegaeon_fcp`, in ASAP7, from SystemVerilog RTL through
 the project's own OpenROAD Tcl stages under make.
 
-![routed layout, run 15](runs/routed.png)
+![routed layout, run 23](runs/routed.png)
 
 ## Documents
 
@@ -21,35 +21,29 @@ the project's own OpenROAD Tcl stages under make.
 
 ## Status
 
-The block is not signed off. The bench passes every run and the mutants, coverage and internal checks pass, but
-placed timing is far from the targets, the netlist is four times its planned size, the clock trees miss
-their limits, and detailed routing is far from clean. Run 15 is `make signoff` from a clean clone of commit
-09b71b4 (`runs/12_second_full_pass.rst`); run 12 was the first run of the whole flow
-(`runs/11_first_full_pass.rst`). Figures name their source: the bench, mutants and coverage figures come from
-the commits named, and the flow figures from the runs of the run records (`runs/index.rst`). The picture
-above is drawn by `flow/layout_png.py` from run 15's final database after one iteration of detailed routing
-and fill: cell density in blue, macros in orange, the keep-out hatched in red.
+The block is not signed off, and no `make signoff` has reached a verdict. The bench passes every run and the
+mutants, coverage and internal checks pass, but timing is far from the targets, the netlist is four times its
+planned size, the clock trees miss their limits, and detailed routing is far from clean. Figures name their
+source: the bench, mutants and coverage figures come from the commits named, and the flow figures from the
+runs of the run records (`runs/index.rst`). The picture above is drawn by `flow/layout_png.py` from run 23's
+final database after one iteration of detailed routing and fill: cell density in blue, macros in orange, the
+keep-out hatched in red.
 
-Run 23 is `make signoff` from a clean clone of commit 78a3884, the first whole run of the RTL changed after
-the freeze, the tie mapping, the repair on the global route and the smaller clock clusters
-(`runs/14_third_full_pass.rst`). It reached detailed routing 4 hours 20 minutes after it started, with no
-global route overflow and sw_clk at -522.8 ps after repair on the route's estimate, and one iteration of
-detailed routing left 56,443 markers, most on M2, 5 hours 47 minutes after the start; the rtl and crossings
-checks pass on its clock-tree database. The figures from it below are those read before this commit; its
-final views, own checks and sign-off command were still to run, so it gives no verdict either.
-
-Run 15 reached the final database and the GDS in 3 hours 39 minutes. Its own checks on the final views
-gave: floorplan check 0 faults, scan shift SCAN PASS, four-state reset PASS, clock check CLOCK TREE FAIL
-(dev_clk insertion and skew), and a controller simulation that timed out on the whole netlist (the cone form
-of commit f5ac366 passes the same netlist). Its sign-off command was stopped with the working session. Run 20,
-a second `make signoff` in the same clone, rebuilt nothing and ran the command again on run 15's views
-(`runs/13_verdict_and_route_repair.rst`): lock, design, bench, structure, coverage, equiv, gatesim, mutants,
-placement, parasitics and corners passed, size was open on the pending list, and crossings (no entries then),
-rtl, drc, lvs, electrical and slack failed. Its power, grid, IR and goals checks were still running when the
-working session ended, and the machine was then replaced, so the verdict was never seen. A whole `make
-signoff` at this size takes longer than a working session: about five and a half hours for the flow now that
-the global route stage repairs (run 23), and about four for the sign-off command, which runs every step on
-the 637 MB final database alone.
+Run 23 is `make signoff` from a clean clone of commit 78a3884 (`runs/14_third_full_pass.rst`). It reached
+the end of detailed routing 5 hours 47 minutes after it started, when the working session ended; a second
+`make signoff` in the same clone, pulled to commit 504cae3, found every stage up to there current by its
+content stamps and built the final views in 3 minutes. Its own checks on them: floorplan check 0 faults,
+controller simulation PASS, four-state reset PASS, scan shift SCAN PASS, clock check CLOCK TREE FAIL
+(dev_clk insertion and skew, sw_clk insertion at SS). The sign-off command ran for over three and a half hours without
+finishing: its timer sessions had run in every mode and corner (setup -672.6 ps on sw_clk and -615.2 ps on
+dev_clk at SS, hold -237.8 ps at FF, read from its reports), and the drc deck had listed 111,056 markers in
+173 windows, but its last timing audits, the second supply's grid analysis, lvs and the goals were still to
+come when the session had to land, so its verdict was never seen. Earlier runs ended the same way: run 15 (commit
+09b71b4) and run 20, its second `make signoff`, whose command passed lock, design, bench, structure, coverage,
+equiv, gatesim, mutants, placement, parasitics and corners and failed crossings (no entries then), rtl, drc,
+lvs, electrical and slack (`runs/13_verdict_and_route_repair.rst`). The sign-off command runs every step on
+the database alone, since `final.odb` is 636 MB (980,000 filler cells of its 1.2 million instances), and
+takes longer than a working session at this size, after about six hours of flow.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -62,23 +56,23 @@ the 637 MB final database alone.
 | internal checks | every bench run passes the bound checkers | 12 of 12 (commit b041e6f); all three broken copies stopped, both snoop cases only with their idle count cut to 0 | `make internal-checks`, `make internal-checks-negative`, this commit | met |
 | setup, func and capture, SS, 5% OCV, placed | slack >= -44 ps (sw_clk), -50 ps (dev_clk) at placement | sw_clk -182.5 ps, dev_clk -168.9 ps (run 12, the best so far) | run 12, after repair and detailed placement | open |
 | setup, func, SS, global route estimate | slack >= 0 | sw_clk -1,398.4 ps after the first route, -682.0 ps after repair_design and -522.8 ps after the setup pass; dev_clk -451.5 ps (run 23) | run 23, `8_grt.txt` | open |
-| setup, routed, sign-off timer | slack >= 0 | -2.084 ns (sw_clk, func and capture SS), -1.559 ns (func TT), -1.314 ns (func FF); shift +0.110 ns (SS) and +0.365 ns (FF) | run 20, slack check of the sign-off command on run 15's views | open |
+| setup, routed, sign-off timer | slack >= 0 | sw_clk -672.6 ps and dev_clk -615.2 ps (func and capture SS), -365.2 and -65.8 ps (TT), -214.4 and +126.6 ps (FF); shift met at every corner (run 23); run 20 on run 15's views read -2.084 ns | run 23, the timer reports of the sign-off command (its slack check's items not seen) | open |
 | setup, shift | slack >= 0 | +613 ps over the whole design | run 12, after repair and detailed placement | met at placement |
 | constraints in every mode (`signoff run --early`) | sdc, constrained, exceptions, taps | all pass: sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, taps 2 of 2 | run 8's stitched database with the constraints of commit 3bf160e | met |
-| hold at SS and FF | slack >= 0 | after the tree with placement estimates +5.0 ps at FF (run 23, 3,689 hold buffers); with the global route's parasitics -207.3 ps (sw_clk) and -77.7 ps (dev_clk) at FF, 2,276 endpoints below 0 (run 23); -0.45 to -0.465 ns (dev_clk, every mode) in the sign-off timer on run 15's routed database | runs 20 and 23 | open |
+| hold at SS and FF | slack >= 0 | sign-off timer on run 23's routed views: sw_clk -212.7 ps (SS) to -237.8 ps (FF), dev_clk -82.7 to -102.1 ps, scan_clk in shift mode -212.7 to -237.8 ps; after the tree +5.0 ps at FF with placement estimates (3,689 hold buffers), and on the global route's estimate -207.3 ps with about 2,300 endpoints below 0 at FF, which two rounds of hold repair there took to -26.7 ps and 5 endpoints (run 26, in the flow since commit f2d2802, no full run yet) | runs 23 and 26 | open |
 | global routing | no overflow | 0 after 15 extra passes, 3,169,134 um of wire, in a whole run (run 23); run 15 had left 309 (M6 231, M4 60) before the present layer settings | run 23 | met |
 | detailed routing | no marker | 56,443 markers after one iteration, most on M2 (run 23); run 15 left 54,433 after one and run 12 37,889 after two | runs 23, 15 and 12 | open |
-| sign-off command in full, every mode | SIGNOFF PASS | not seen: crossings, rtl, drc, lvs, electrical and slack FAIL; power, grid, IR and goals were still running when the session ended and the machine was replaced | run 20 | open |
-| insertion per domain, every mode and corner | 350 ps | SS func: sw_clk 292.1 to 363.7 ps, dev_clk 344.8 to 458.8 ps; up to 520.4 ps (dev_clk, shift); sw_clk within the limit at TT and FF; register domain at most 258.9 ps | own clock check on run 15's final database (`make clock-check`), wires estimated from placement | open |
-| skew per domain, every mode and corner | 80 ps | sw_clk 53.3 to 71.6 ps, dev_clk 107.8 to 114.0 ps, register domain under 20 ps | same | met for sw_clk and the register domain, open for dev_clk |
-| SLVT share | at most 28% of cells | 11.1% | same | met |
+| sign-off command in full, every mode | SIGNOFF PASS | not seen: run 23's command had not finished when the session had to land (see Status); run 20's saw crossings, rtl, drc, lvs, electrical and slack fail | runs 20 and 23 | open |
+| insertion per domain, every mode and corner | 350 ps | SS: sw_clk up to 361.4 ps (func), 389.1 ps (capture), 482.5 ps (shift); dev_clk up to 434.5 ps (func), 468.0 ps (capture), 537.6 ps (shift); sw_clk within the limit at TT in func and capture mode and at FF; dev_clk over it at TT and in shift mode at FF; register domain at most 288.8 ps | own clock check on run 23's final database (`make clock-check` in its `make signoff`), wires estimated from placement | open |
+| skew per domain, every mode and corner | 80 ps | sw_clk 44.0 to 59.9 ps, dev_clk 87.8 to 90.3 ps, register domain under 20 ps | same | met for sw_clk and the register domain, open for dev_clk |
+| SLVT share | at most 28% of cells | 11.9% (27,437 of 231,254) | same | met |
 | static IR drop | 3% per rail | not run | | open |
 | utilization at floorplan | 52% | 52.11% | floorplan report of run 12 | met |
 | cells | 48,000 planned (96,000 in the locked limits, 1.5 times allowed) | 213,477 after synthesis (193,210 with buffers and ties aside, the size check's count), 217,827 after repair | run 23, `signoff run --only size` on its synthesized netlist | open |
-| scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 15's final netlist, 5,108 cycles; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim NETLIST=build/aegaeon_fcp/final.v` in run 15's `make signoff`, `make scan-sim-negative` | met |
+| scan shift through every chain | every chain shifts with its length and parity | SCAN PASS on all 16 chains of run 23's final netlist, 5,124 cycles; the broken-chain netlist fails on its chain alone (run 5's netlist) | `make scan-sim NETLIST=build/aegaeon_fcp/final.v` in run 23's `make signoff`, `make scan-sim-negative` | met |
 | sign-off checks reached in runs 15 and 20 | pass | lock, design, bench, structure, coverage, equiv, gatesim (22 of 22, synthesized and final netlists), mutants, placement, parasitics and corners pass, and power passed in run 15; size is open (193,060 cells against 144,000); drc passes 3 of 21 rules and has markers in 173 of 864 windows; lvs finds 6,632 shorts, VDD to VSS among them; rtl fails on 49 recoded registers of the credit balances and what comes through them; crossings found 1,029 crossings with no entry (entries added since); electrical fails all 19 items (12,032 slew violations at SS, the tie-high net at 42 ns) | runs 15 and 20, `signoff run` | open |
-| controller simulation, 200 requests | two full pulses, no runt | PASS on run 15's final netlist: 200 requests on each controller, each with exactly two full-width pulses, no runt, in the controllers' fan-in cone of 76 cells (79 s); the copy with a swapped mode mux fails on u_occ_sw alone. Run 15's own `make signoff` ran the form of commit 09b71b4, which simulates the whole netlist and timed out after 15 minutes | `make occ-sim NETLIST=build/aegaeon_fcp/final.v`, `make occ-sim-negative`, commit f5ac366 | met |
-| four-state reset simulation (Icarus) | no control output unknown after reset | PASS on run 15's final netlist (and on run 12's): every control output known within 64 cycles of its clock after release | `make reset-xsim NETLIST=build/aegaeon_fcp/final.v` in run 15's `make signoff`, commit 09b71b4 | met |
+| controller simulation, 200 requests | two full pulses, no runt | PASS on run 23's final netlist: 200 requests on each controller, each with exactly two full-width pulses, no runt, no scan pulse in capture and no link pulse in shift, in the controllers' fan-in cone; the copy with a swapped mode mux fails on u_occ_sw alone | `make occ-sim NETLIST=build/aegaeon_fcp/final.v` in run 23's `make signoff`, `make occ-sim-negative` | met |
+| four-state reset simulation (Icarus) | no control output unknown after reset | PASS on run 23's final netlist (and on runs 15 and 12): every control output known within 64 cycles of its clock after release | `make reset-xsim NETLIST=build/aegaeon_fcp/final.v` in run 23's `make signoff` | met |
 | protocol models | no error, under five minutes each | both pass (1.55 M and 1.11 M states, 34 s and 14 s) | `make model` | met |
 
 ### RTL freeze
@@ -102,15 +96,20 @@ run 23; the RTL of d939119 gave 358.830 x 239.220 um in run 12).
   macro channels moved the worst placed slack from about -520 ps (run 5) to -182.5 ps and -168.9 ps (run 12),
   still far from -44 ps and -50 ps. Timing-driven global placement, which could pull these nets together,
   took far too long at this size (runs 1 and 7).
-- With the global route's parasitics the clock trees come apart: in run 23 neighbouring leaves inside
-  host_tx are reached 265 ps apart at FF, because branch nets above the leaves cross the macro columns low in
-  the die, where M6 is the only horizontal layer over the macros, and detour round the column ends (about
-  250 um of wire for pins 60 um apart, 120 ps each). That skew is most of the hold misses (2,276 endpoints,
-  -207.3 ps worst) and 161 ps of the worst setup path. Repair on the route's estimate (commit 9a42324) takes
-  sw_clk from -1,398.4 ps to -522.8 ps at SS; it does not repair hold, and the repair took over two hours.
-  The smaller clock clusters of commit 78a3884 improved the placement estimate and the worst hold after
-  routing but doubled the hold misses against the earlier clusters (run 24). A tree whose branches keep off
-  the columns, or clock routes with M6 reserved, is the next step; neither is tried yet.
+- With the global route's parasitics the clock trees come apart: in run 23 neighbouring leaves inside host_tx
+  are reached 265 ps apart at FF, because branch nets above the leaves cross the macro columns low in the die,
+  where M6 is the only horizontal layer over the macros, and detour round the column ends (about 250 um of
+  wire for pins 60 um apart, 120 ps each); 32 clock nets carry over twice their pins' half perimeter (`make
+  route`'s clock detour report). That skew is most of the hold misses (about 2,300 endpoints at FF after
+  repair, -207.3 ps worst) and 161 ps of the worst setup path. The signal nets detour too: with M8 opened to
+  the router as a measurement (run 25; the requirements keep signals on M1 to M7), the first route reached
+  -245.9 ps instead of -1,398.4 ps, so the crossings over the spine, bounded by M6 and by the vertical tracks
+  in the channels between the columns, make most of the loss from placement to route. Repair on the route's
+  estimate (commit 9a42324) takes sw_clk from -1,398.4 ps to -522.8 ps at SS in two hours. Two rounds of hold
+  repair there (commit f2d2802) took run 23's route from 2,384 hold misses at FF, as that run counts them, to
+  5 with 6,906 buffers (run 26); no full run has used them yet. Preferring timing-critical nets in the router
+  changed nothing (run 27). A tree whose branches keep off the columns, clock nets routed before the signals,
+  or fewer crossings over the spine are the next steps; none is tried yet.
 - The netlist is about four times the first estimate, mainly the unpackers' saved state and crossbars and the
   west transmitter's flit buffer (runs, trial synthesis), and the timing work of this round added flop copies.
   The size check fails against the locked limits.
@@ -119,7 +118,9 @@ run 23; the RTL of d939119 gave 358.830 x 239.220 um in run 12).
   without the tree builder's latency balancing, and comes about 100 ps earlier on run 5's placement (run 13).
   With repair on run 12's placement (run 16) the sw_clk domain reaches 363.7 ps with 71.6 ps of skew at SS in
   func mode, and the dev_clk domain 458.8 ps with 113.9 ps, its latest sinks the write clocks of the E2W
-  header banks, 132 um from the buffer that feeds them.
+  header banks, 132 um from the buffer that feeds them. On run 23's final database (clusters of 20 within
+  25 um) dev_clk reads 434.5 ps with 90.2 ps of skew in func mode at SS (537.6 ps in shift mode), and sw_clk
+  361.4 ps with 59.9 ps.
 - The workload run misses the west rate on `+seed=13` (8.083 cycles per flit): a read dropped while the
   packer's window is full can leave the window holding only data heads, whose lines take about five cycles,
   so the west transmitter idles for a cycle. Both throughput limits are the links' own maxima, so one lost
@@ -133,11 +134,12 @@ run 23; the RTL of d939119 gave 358.830 x 239.220 um in run 12).
   15 left 54,433 markers, most of them on M2 (run 12 left 37,889 after two iterations of about 70 minutes
   each). Larger adjustments on the lower layers only moved the overflow to M4 and M6 (6,058, run 14), so the
   netlist's wiring is tight at the present density.
-- `make signoff` of run 15 reached the final database and the GDS, and its own checks ran on them (see
-  Status). The controller simulation of that commit timed out on the whole netlist; the cone form that
-  replaced it passes the same netlist, but only outside that run. Neither run 15 nor run 20 gave a verdict:
-  the whole pass takes about eight hours at this size, and the sign-off command runs each step on the
-  database alone because the final database is 637 MB (fill 183 MB of it).
+- No `make signoff` has given a verdict. Runs 15 and 23 reached the final database, the GDS and the own
+  checks; run 23's sign-off command ran for over five hours and was still in its timing audits, with lvs and
+  the goals to come, when the session had to land. The whole pass takes about six hours of flow and more than
+  that for the sign-off command, which runs each step on the database alone because the final database is
+  636 MB (its 980,000 filler cells and 70 MB of routing guides among it), so it does not fit one working
+  session at this size. A smaller netlist is what would shorten both.
 - Four mutants of the draw of commit b041e6f survive, and for each, reasoning and a probe over all runs say
   that no input at the ports can show it: a credit balance bit for values of 128 and more where the balance
   never passes 24; the unpacker's header overrun term, which only matters for a flit that also overran its
