@@ -32,8 +32,12 @@ set total [tcl::mathop::+ 0 {*}[dict values $counts]]
 if {$total != $markers} {
     error "read $total of the $markers markers in the router's report"
 }
+# The router's report file holds at most 10,000 markers of each type (run 23: 56,443 listed of the 182,686 it
+# counted), so the total is the router's own count, and the table below covers only the listed markers.
+set counted [drt::detailed_route_num_drvs]
 set report [open $reports/9_drt.txt w]
-puts $report "detailed route of 8_grt.odb, $total markers after the last iteration"
+puts $report "detailed route of 8_grt.odb, $counted violations after the last iteration in the router's count"
+puts $report "listed in its report by rule and layer, at most 10,000 of each type: $total"
 dict for {key count} $counts {
     puts $report [format "%-40s %6d" $key $count]
 }

@@ -46,8 +46,10 @@ Stages
        180 capacitance violations and inserted 4,684 buffers in 1,732 nets; no antenna violation
    * - detailed route, one iteration, 12 threads
      - 71.6 min, 32.2 GB at most
-     - 56,443 markers (run 15: 54,433), most on M2: end-of-line keep-out 7,457, end-of-line spacing 6,647,
-       shorts 6,000
+     - 182,686 violations in the router's own count (run 15: 151,291), most on M2 (end-of-line keep-out
+       46,972, shorts 22,622), 40,389 shorts on all layers; its report file lists 56,443 of them, since it holds
+       at most 10,000 markers of each type, and the stage's ``9_drt.txt`` counted that file (the stage now
+       reports the router's count as well)
    * - fill, final database, DEF, netlist; GDS stream
      - 65 s; 91 s
      - final.odb 636 MB, final.gds 459 MB, final.def 408 MB

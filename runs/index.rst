@@ -296,7 +296,7 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
        (global route), 2,276 endpoints below 0; -237.8 (sw_clk) and -102.1 (dev_clk) at FF routed (sign-off
        timer)
      - 0
-     - 56,443 router markers (M2 most); 111,056 deck markers in 173 windows
+     - 182,686 in the router's count, 56,443 listed (M2 most); 111,056 deck markers in 173 windows
      - 213,477 at synthesis, 217,827 after repair, +4,684 buffers on the global route
      - 29,587.5 cells at synthesis
      - 14_third_full_pass

@@ -61,7 +61,7 @@ takes longer than a working session at this size, after about six hours of flow.
 | constraints in every mode (`signoff run --early`) | sdc, constrained, exceptions, taps | all pass: sdc 35 of 35, constrained 26 of 26, exceptions 3 of 3, taps 2 of 2 | run 8's stitched database with the constraints of commit 3bf160e | met |
 | hold at SS and FF | slack >= 0 | sign-off timer on run 23's routed views: sw_clk -212.7 ps (SS) to -237.8 ps (FF), dev_clk -82.7 to -102.1 ps, scan_clk in shift mode -212.7 to -237.8 ps; after the tree +5.0 ps at FF with placement estimates (3,689 hold buffers), and on the global route's estimate -207.3 ps with about 2,300 endpoints below 0 at FF, which two rounds of hold repair there took to -26.7 ps and 5 endpoints (run 26, in the flow since commit f2d2802, no full run yet) | runs 23 and 26 | open |
 | global routing | no overflow | 0 after 15 extra passes, 3,169,134 um of wire, in a whole run (run 23); run 15 had left 309 (M6 231, M4 60) before the present layer settings | run 23 | met |
-| detailed routing | no marker | 56,443 markers after one iteration, most on M2 (run 23); run 15 left 54,433 after one and run 12 37,889 after two | runs 23, 15 and 12 | open |
+| detailed routing | no marker | 182,686 violations in the router's count after one iteration, most on M2, 40,389 of them shorts (run 23; its report lists 56,443, since it holds at most 10,000 of a type); run 15 left 151,291 after one, and run 12 158,360 after one and 54,635 after two | runs 23, 15 and 12 | open |
 | sign-off command in full, every mode | SIGNOFF PASS | not seen: run 23's command had not finished when the session had to land (see Status); run 20's saw crossings, rtl, drc, lvs, electrical and slack fail | runs 20 and 23 | open |
 | insertion per domain, every mode and corner | 350 ps | SS: sw_clk up to 361.4 ps (func), 389.1 ps (capture), 482.5 ps (shift); dev_clk up to 434.5 ps (func), 468.0 ps (capture), 537.6 ps (shift); sw_clk within the limit at TT in func and capture mode and at FF; dev_clk over it at TT and in shift mode at FF; register domain at most 288.8 ps | own clock check on run 23's final database (`make clock-check` in its `make signoff`), wires estimated from placement | open |
 | skew per domain, every mode and corner | 80 ps | sw_clk 44.0 to 59.9 ps, dev_clk 87.8 to 90.3 ps, register domain under 20 ps | same | met for sw_clk and the register domain, open for dev_clk |
@@ -129,11 +129,13 @@ run 23; the RTL of d939119 gave 358.830 x 239.220 um in run 12).
   is low, so it captures more than once before the link domains' pulses. It needs a gate of its own.
 - Global routing of run 15 left 309 overflows, 231 on M6, the only layer that crosses the macros east to west.
   Keeping every M6 track, half of M4's tenth and 40 extra passes cleared them on the same tree (run 18), and
-  the flow now has those settings, but no full run has used them yet, and the detours cost up to 268 ps of
-  hold on the global route's estimate. Detailed routing stops after one iteration to fit the session, and run
-  15 left 54,433 markers, most of them on M2 (run 12 left 37,889 after two iterations of about 70 minutes
-  each). Larger adjustments on the lower layers only moved the overflow to M4 and M6 (6,058, run 14), so the
-  netlist's wiring is tight at the present density.
+  run 23, the first whole run with those settings, routed without overflow after 15 extra passes. Detailed
+  routing stops after one iteration to fit the session, and run 23's left 182,686 violations in the router's
+  count, most of them on M2 (run 12 left 54,635 after two iterations of about 70 minutes each). The stage's
+  report had counted the router's marker file, which holds at most 10,000 markers of a type, so the figures
+  first recorded for runs 15 and 23 (54,433 and 56,443) were that file's; the stage now reports the router's
+  own count. Larger adjustments on the lower layers only moved the overflow to M4 and M6 (6,058, run 14), so
+  the netlist's wiring is tight at the present density.
 - No `make signoff` has given a verdict. Runs 15 and 23 reached the final database, the GDS and the own
   checks; run 23's sign-off command ran for over five hours and was still in its timing audits, with lvs and
   the goals to come, when the session had to land. The whole pass takes about six hours of flow and more than
