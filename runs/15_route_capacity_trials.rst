@@ -1,7 +1,7 @@
 Route capacity over the spine, and hold repair on the global route
 ==================================================================
 
-Three trials on run 23's databases (commit 78a3884), each outside the flow's stages, while run 23's sign-off
+Four trials on run 23's databases (commit 78a3884), each outside the flow's stages, while run 23's sign-off
 command ran. Only the second, hold repair on the global route, has gone into the flow.
 
 Clock detours on the first route
@@ -159,3 +159,22 @@ the nets with the worst slack preference during the congestion passes. The route
 23's: 3,169,134 um of wire after 15 extra passes (41 min 46 s against 37 min 12 s), the same layer demands,
 and the same slacks (sw_clk -1,398.4 ps at SS, -207.3 ps of hold at FF, 2,225 endpoints below 0 ps at FF and
 566 at SS). The option stays out of the flow.
+
+Run 29: detailed routing again on the routed database
+-----------------------------------------------------
+
+Detailed routing stops after one iteration so that the flow fits a working session. Run 29 tried whether a
+second ``detailed_route -droute_end_iter 0`` on run 23's ``9_drt.odb`` (8 threads) takes up the repair from
+its wires, so that the route could be continued in a stage of its own. Pin access took about 15 minutes; in
+the first iteration the router stopped on nine pins of nets that the run had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_host_tx.gather_data\[1739\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_host_tx.x1_data\[73\]$_DFF_P_/D does not have access point
+   ...
+   Error: drt_more.tcl, 8 DRT-1231
+
+It ended with exit status 1 after 35 minutes and 32.1 GB. The remedy known for this stop (destroy the wires of
+those pins' nets as well and route again) was not tried in the time left, so whether a continued route
+repairs run 23's 182,686 violations is not known.

@@ -351,3 +351,15 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - not read
      - not read
      - 15_route_capacity_trials
+   * - 29
+     - 78a3884, run 23's routed database, a second detailed_route call
+     - stopped in the first iteration (DRT-1231 on nine pins without access points)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 15_route_capacity_trials
