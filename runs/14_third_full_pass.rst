@@ -256,11 +256,15 @@ session, beside the own checks. Read from the start and end times of its tools' 
    * - legal placement; routing check of one tile
      - 21:28 to 21:31
      - 3 min
-   * - timing audit of capture mode at SS
-     - from 21:31
-     - still running after 50 minutes
+   * - timing audits of capture and func mode at SS, one at a time
+     - 21:31 to 23:31
+     - an hour each
+   * - routing check, strip by strip; timing audit of shift mode at SS
+     - from 23:44 and 23:48
+     - about 3 minutes a strip
 
-The timing audits of func and shift mode at SS, the grid analysis of VSS, lvs, the electrical, slack and goals
-items and the verdict were still to come when the working session had to land, and the run was stopped with it.
+The audit of shift mode, the routing strips, the grid analysis of VSS, lvs, the electrical, slack and goals items and the verdict were
+still to come when the working session had to land, after more than five hours of the command, and the run
+was stopped with it.
 Its ``runs/signoff.csv`` was never written. The figures above from the timer and the deck are read from the
 reports the command had written; none of its item counts or check results were printed.

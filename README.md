@@ -29,21 +29,21 @@ runs of the run records (`runs/index.rst`). The picture above is drawn by `flow/
 final database after one iteration of detailed routing and fill: cell density in blue, macros in orange, the
 keep-out hatched in red.
 
-Run 23 is `make signoff` from a clean clone of commit 78a3884 (`runs/14_third_full_pass.rst`). It reached
-the end of detailed routing 5 hours 47 minutes after it started, when the working session ended; a second
-`make signoff` in the same clone, pulled to commit 504cae3, found every stage up to there current by its
-content stamps and built the final views in 3 minutes. Its own checks on them: floorplan check 0 faults,
-controller simulation PASS, four-state reset PASS, scan shift SCAN PASS, clock check CLOCK TREE FAIL
-(dev_clk insertion and skew, sw_clk insertion at SS). The sign-off command ran for over three and a half hours without
-finishing: its timer sessions had run in every mode and corner (setup -672.6 ps on sw_clk and -615.2 ps on
-dev_clk at SS, hold -237.8 ps at FF, read from its reports), and the drc deck had listed 111,056 markers in
-173 windows, but its last timing audits, the second supply's grid analysis, lvs and the goals were still to
-come when the session had to land, so its verdict was never seen. Earlier runs ended the same way: run 15 (commit
+Run 23 is `make signoff` from a clean clone of commit 78a3884 (`runs/14_third_full_pass.rst`). It reached the
+end of detailed routing 5 hours 47 minutes after it started, when the working session ended; a second `make
+signoff` in the same clone, pulled to commit 504cae3, found every stage up to there current by its content
+stamps and built the final views in 3 minutes. Its own checks on them: floorplan check 0 faults, controller
+simulation PASS, four-state reset PASS, scan shift SCAN PASS, clock check CLOCK TREE FAIL (dev_clk insertion
+and skew, sw_clk insertion at SS). The sign-off command ran for over five hours without finishing: its timer
+sessions had run in every mode and corner (setup -672.6 ps on sw_clk and -615.2 ps on dev_clk at SS, hold
+-237.8 ps at FF, read from its reports), and the drc deck had listed 111,056 markers in 173 windows, but its
+last timing audit, the routing check, the second supply's grid analysis, lvs and the goals were still to come
+when the session had to land, so its verdict was never seen. Earlier runs ended the same way: run 15 (commit
 09b71b4) and run 20, its second `make signoff`, whose command passed lock, design, bench, structure, coverage,
 equiv, gatesim, mutants, placement, parasitics and corners and failed crossings (no entries then), rtl, drc,
 lvs, electrical and slack (`runs/13_verdict_and_route_repair.rst`). The sign-off command runs every step on
-the database alone, since `final.odb` is 636 MB (980,000 filler cells of its 1.2 million instances), and
-takes longer than a working session at this size, after about six hours of flow.
+the database alone, since `final.odb` is 636 MB (980,000 filler cells of its 1.2 million instances), and takes
+longer than a working session at this size, after about six hours of flow.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -185,7 +185,10 @@ run 23; the RTL of d939119 gave 358.830 x 239.220 um in run 12).
   reset for one cycle. No run drives that case.
 - The sign-off DRC deck fails 18 of its 21 judged rules on run 15's sampled windows, most markers on M4 and M5
   just north of the keep-out, and LVS traces 6,632 shorts, VDD to VSS among them, after a single iteration of
-  detailed routing.
+  detailed routing. On run 23's views the deck lists 111,056 markers in 173 windows; 10,857 of them are
+  V7.M8.AUX.2 at the supply grid's M7 to M8 via arrays, whose cuts are narrower than the 1.6 um M8 straps (no
+  signal runs on M8), so the grid itself breaks that rule wherever the deck judges it. Whether the drc check
+  judges it was not seen, since run 23's command did not finish.
 - The design is flat, so there is no flat-timing check across levels.
 - Every miss above stands in `signoff/pending`.
 
