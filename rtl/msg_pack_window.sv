@@ -102,15 +102,43 @@ module msg_pack_window
   logic [ENTRIES-1:0][ENTRIES-1:0] older_same;
   logic [ENTRIES-1:0][ENTRIES-1:0] older_data;
   logic [4:0] holding;
+  logic [4:0] holding_by_place;
+  logic [4:0] kept;
+  logic [4:0][3:0] charge;
 
   always_comb begin
     for (int c = 0; c < 5; c++) begin
-      holding[c] = 1'b0;
+      holding_by_place[c] = 1'b0;
       for (int p = 0; p < ENTRIES; p++) begin
-        holding[c] = holding[c] | win_valid[p] & win_channel[p][c];
+        holding_by_place[c] = holding_by_place[c] | win_valid[p] & win_channel[p][c];
       end
     end
   end
+
+  // Channels held, found a cycle early. The places that stay valid past
+  // this cycle are kept by channel, and a place filled in this cycle takes
+  // heads, which are in the charge of its channel in the next. So a channel
+  // is held when it is kept or charged, and the valid bits' OR stays off the
+  // path from the window into the charge.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 5; c++) begin
+      logic stays;
+      stays = 1'b0;
+      for (int p = 0; p < ENTRIES; p++) begin
+        stays = stays | win_valid[p] & !freed[p] & win_channel[p][c];
+      end
+      kept[c] <= !rst && !ptr_clear && stays;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      holding[c] = kept[c] | charge[c] != 4'd0;
+    end
+  end
+
+  // The early form gives what the valid bits give.
+  assert property (@(posedge clk) disable iff (rst) holding == holding_by_place);
 
   // credits
   logic [4:0][11:0] in_hand;
@@ -119,7 +147,6 @@ module msg_pack_window
   logic [1:0][11:0] spare_lines;
   logic [4:0][16:1] spare_ge;
   logic [1:0][16:1] spare_lines_ge;
-  logic [4:0][3:0] charge;
   logic [4:0][3:0] sent_last;
   logic [4:0] allow;
   logic [4:0][1:0] offset;
@@ -197,35 +224,59 @@ module msg_pack_window
     assert property (@(posedge clk) disable iff (rst) pend_two[c] == (hdr_wptr[!next_bank[c]][c] != issue_ptr[!next_bank[c]][c]));
   end
 
-  always_comb begin
-    pick_valid = 1'b0;
-    pick = 3'd0;
-    for (int step = 4; step >= 0; step--) begin
-      for (int c = 0; c < 5; c++) begin
-        if ((int'(read_turn) + step) % 5 == c && eligible[c]) begin
-          pick_valid = 1'b1;
-          pick = 3'(c);
-        end
-      end
-    end
-  end
+  // The eligible channel nearest the turn is read. Each channel is chosen
+  // when no eligible channel comes before it in the turn's order, so the
+  // choice is one level of masks from the turn register and not a chain
+  // through the five channels. The reads and rows are picked one-hot; with
+  // no read the rows read as zero.
+  logic [4:0] chosen;
 
   always_comb begin
+    for (int c = 0; c < 5; c++) begin
+      logic earlier;
+      earlier = 1'b0;
+      for (int d = 0; d < 5; d++) begin
+        if ((d - int'(read_turn) + 5) % 5 < (c - int'(read_turn) + 5) % 5) begin
+          earlier = earlier | eligible[d];
+        end
+      end
+      chosen[c] = eligible[c] & !earlier;
+    end
+    pick_valid = eligible != 5'd0;
+    pick = 3'd0;
     pick_bank = 1'b0;
     pick_two = 1'b0;
     hdr_rd_row = '0;
     for (int c = 0; c < 5; c++) begin
-      if (pick == 3'(c)) begin
-        pick_bank = next_bank[c];
-        pick_two = pend_two[c];
-        hdr_rd_row[0] = bank_row(issue_ptr[0][c], c);
-        hdr_rd_row[1] = bank_row(issue_ptr[1][c], c);
-      end
+      pick = pick | (chosen[c] ? 3'(c) : 3'd0);
+      pick_bank = pick_bank | chosen[c] & next_bank[c];
+      pick_two = pick_two | chosen[c] & pend_two[c];
+      hdr_rd_row[0] = hdr_rd_row[0] | (chosen[c] ? bank_row(issue_ptr[0][c], c) : 6'd0);
+      hdr_rd_row[1] = hdr_rd_row[1] | (chosen[c] ? bank_row(issue_ptr[1][c], c) : 6'd0);
     end
     pick_two = pick_two & budget[1];
     hdr_rd_en[0] = pick_valid & budget[0] & (!pick_bank | pick_two);
     hdr_rd_en[1] = pick_valid & budget[0] & (pick_bank | pick_two);
   end
+
+  // The one-hot choice gives what a search from the turn gives.
+  logic pick_valid_by_search;
+  logic [2:0] pick_by_search;
+
+  always_comb begin
+    pick_valid_by_search = 1'b0;
+    pick_by_search = 3'd0;
+    for (int step = 4; step >= 0; step--) begin
+      for (int c = 0; c < 5; c++) begin
+        if ((int'(read_turn) + step) % 5 == c && eligible[c]) begin
+          pick_valid_by_search = 1'b1;
+          pick_by_search = 3'(c);
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) pick_valid == pick_valid_by_search && (!pick_valid || pick == pick_by_search));
 
   // arrivals
   logic [2:0] arrive_channel;
@@ -561,8 +612,14 @@ module msg_pack_window
     end
   end
 
-  assign rsp_empty = hdr_wptr[0][1] == hdr_rptr[0][1] & hdr_wptr[1][1] == hdr_rptr[1][1] & issue_ptr[0][1] == hdr_rptr[0][1]
+  // The write pointers are compared by position, as for the reads.
+  assign rsp_empty = pointer_at(hdr_whit[0][1], hdr_wpos[0][1], hdr_rptr[0][1])
+                   & pointer_at(hdr_whit[1][1], hdr_wpos[1][1], hdr_rptr[1][1]) & issue_ptr[0][1] == hdr_rptr[0][1]
                    & issue_ptr[1][1] == hdr_rptr[1][1] & !holding[1] & offset[1] == 2'd0;
+
+  assert property (@(posedge clk) disable iff (rst) rsp_empty == (hdr_wptr[0][1] == hdr_rptr[0][1] & hdr_wptr[1][1] == hdr_rptr[1][1]
+                   & issue_ptr[0][1] == hdr_rptr[0][1] & issue_ptr[1][1] == hdr_rptr[1][1] & !holding_by_place[1]
+                   & offset[1] == 2'd0));
 
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
