@@ -120,3 +120,9 @@ $(FLOW_HASH)/congestion: $(FLOW_BUILD)/6_dpl.odb flow/congestion.tcl flow/load.t
 	$(stamp)
 $(FLOW_REPORTS)/congestion.txt: $(FLOW_HASH)/congestion
 	$(call run,congestion,$(OPENROAD) flow/congestion.tcl)
+
+# Timing of the synthesized netlist with no wires, to judge an RTL change before placement.
+.PHONY: netlist-timing
+netlist-timing: $(FLOW_BUILD)/2_floorplan.odb flow/netlist_timing.tcl constraints/func.sdc
+	$(call run,netlist_timing,$(OPENROAD) flow/netlist_timing.tcl)
+	@cat $(FLOW_REPORTS)/netlist_timing.txt
