@@ -23,6 +23,12 @@ balance: read_slang --top e2w_credit -D FORMAL -D CHECK_BALANCE -D CHECK_INVARIA
 low: read_slang --top e2w_credit -G BALANCE_LIMIT=23 -D FORMAL -D SHORT_TRACE -D CHECK_BALANCE fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
 invariants: read_slang --top e2w_credit -D FORMAL -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
 overrun: read_slang --top e2w_credit -D FORMAL -D CHECK_OVERRUN -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
+
+# read_slang leaves the gclk attribute alone, so the step clock's registers
+# are made global clock registers here, before anything else is done to them
+formalff -clk2ff e2w_credit/w:formal_clock %co1:+[CLK]
+setattr -unset replaced_by_gclk e2w_credit/w:formal_clock
+
 prep -top e2w_credit
 
 # the blocks' own assertions hold only once reset has acted
