@@ -37,3 +37,15 @@ module fakeregfile_128x64 (
   input  logic        rclk
 );
 endmodule
+
+// The replay buffer's read data is left undriven, so it is free at every
+// step. Only replayed beats carry it, and those are never marked as returns.
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [255:0] wd_in,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic         ce_in,
+  input  logic         clk
+);
+endmodule

@@ -16,10 +16,26 @@ module e2w_credit
   input  logic rx_flit_end,
   input  logic rx_flit_good,
 
-  // crd_take (dev_tx) and the packers' drained flags are left free as well
-  input  logic crd_take,
+  // the packers' drained flags are left free as well
   input  logic dev_drained,
   input  logic sw_drained,
+
+  // The transmitter's link, its slots from the packer and the fields from
+  // dev_rx are free, so returns may wait in it for any time.
+  input  logic dev_link_up,
+  input  logic east_enable,
+  input  logic dev_tx_ready,
+  input  logic [1:0] tx_slot_valid,
+  input  logic [1:0][3:0] tx_slot_format,
+  input  logic [1:0][127:0] tx_slot_data,
+  input  logic [6:0] rx_expected,
+  input  logic rx_nak,
+  input  logic rx_rtg,
+  input  logic peer_ack_valid,
+  input  logic [6:0] peer_ack,
+  input  logic peer_nak,
+  input  logic peer_rtg,
+  input  logic [7:0] crd_threshold,
 
   // reader choices, one step per pointer
   input  logic [1:0][4:0] head_step,
@@ -31,6 +47,7 @@ module e2w_credit
   localparam int UNPACK_COPY = 2;
   localparam int QUEUE_WRITE_COPY = 3;
   localparam int QUEUE_READ_COPY = 4;
+  localparam int TRANSMIT_COPY = 6;
 
   logic [RESET_COPIES-1:0] sw_rst;
   logic [RESET_COPIES-1:0] dev_rst;
@@ -81,6 +98,9 @@ module e2w_credit
   logic [1:0][5:0] wr_dat_rptr;
   logic [6:0][3:0] drop_credit;
   logic [6:0][7:0] crd_ret;
+  logic crd_take;
+  logic [6:0][7:0] sent_crd;
+  logic sent_crd_valid;
   logic crd_err;
 
   msg_unpack u_unpack (
@@ -88,7 +108,7 @@ module e2w_credit
     .rx_slot_valid, .rx_slot_format, .rx_slot_data, .rx_flit_end, .rx_flit_good,
     .hdr_wr_en, .hdr_wr_row, .hdr_wr_data, .dat_wr_en, .dat_wr_row, .dat_wr_data,
     .hdr_wptr(wr_hdr_wptr), .dat_wptr(wr_dat_wptr), .hdr_rptr(wr_hdr_rptr), .dat_rptr(wr_dat_rptr),
-    .ptr_clear(dev_ptr_clear), .drain(dev_drain), .crd_take, .crd_ret,
+    .ptr_clear(dev_ptr_clear), .drain(dev_drain), .crd_take(sent_crd_valid), .crd_ret(sent_crd),
     .drop_credit, .crd_err
   );
 
@@ -109,19 +129,48 @@ module e2w_credit
     .rd_ptr_clear(sw_ptr_clear), .scan_en(1'b0)
   );
 
-  // reader
-  // The packer moves each read pointer by at most one entry or line per
-  // cycle, over entries that the write pointer it has synchronized covers,
-  // and clears them with ptr_clear (msg_pack_window, msg_pack_rows). Here the
-  // steps are free within those limits, and the data read is not modelled.
-  for (genvar b = 0; b < 2; b++) begin : head_reader
-    for (genvar c = 0; c < HDR_CHANNELS; c++) begin : channel
-      localparam int MODULUS = channel_entries(c);
+  // east transmit
+  // The queue's pending returns reach the unpacker only through the flits
+  // that carry them, as in aegaeon_fcp.
+  dev_tx u_dev_tx (
+    .clk(dev_clk), .rst(dev_logic_rst[TRANSMIT_COPY]), .link_up(dev_link_up), .enable(east_enable), .scan_en(1'b0),
+    .tx_valid(), .tx_sof(), .tx_data(), .tx_ready(dev_tx_ready),
+    .tx_slot_valid, .tx_slot_format, .tx_slot_data, .tx_slot_take(),
+    .rx_expected, .rx_nak, .rx_rtg, .peer_ack_valid, .peer_ack, .peer_nak, .peer_rtg,
+    .crd_ret, .crd_take, .sent_crd_valid, .sent_crd, .crd_threshold, .replay_event()
+  );
 
+  // reader
+  // The packer reads the entries of a channel in order, one or two a cycle,
+  // the first from the bank that holds the next one (msg_pack_window), over
+  // entries that the write pointers it has synchronized cover, and moves data
+  // pointers by at most one line a cycle (msg_pack_rows). It issues no read
+  // while drain is up, and a read issued before lands within two cycles, so
+  // the steps here stop four cycles into a drain. Otherwise they are free
+  // within those limits, and the data read is not modelled.
+  logic reading;
+
+  assign reading = !sw_logic_rst[QUEUE_READ_COPY] && (!sw_drain || u_sw_handshake.drain_count < 5'd4);
+
+  for (genvar c = 0; c < HDR_CHANNELS; c++) begin : head_reader
+    localparam int MODULUS = channel_entries(c);
+
+    logic next_bank;
+    logic take_first;
+    logic take_second;
+    logic [1:0] take;
+
+    assign next_bank = rd_hdr_rptr[0][c] != rd_hdr_rptr[1][c];
+    assign take_first = head_step[0][c] && rd_hdr_rptr[next_bank][c] != rd_hdr_wptr[next_bank][c];
+    assign take_second = take_first && head_step[1][c] && rd_hdr_rptr[!next_bank][c] != rd_hdr_wptr[!next_bank][c];
+    assign take[0] = next_bank ? take_second : take_first;
+    assign take[1] = next_bank ? take_first : take_second;
+
+    for (genvar b = 0; b < 2; b++) begin : bank
       always_ff @(posedge sw_clk) begin
         if (sw_ptr_clear) begin
           rd_hdr_rptr[b][c] <= '0;
-        end else if (!sw_logic_rst[QUEUE_READ_COPY] && head_step[b][c] && rd_hdr_rptr[b][c] != rd_hdr_wptr[b][c]) begin
+        end else if (reading && take[b]) begin
           rd_hdr_rptr[b][c] <= (rd_hdr_rptr[b][c] == 5'(MODULUS - 1)) ? '0 : rd_hdr_rptr[b][c] + 5'd1;
         end
       end
@@ -132,7 +181,7 @@ module e2w_credit
     always_ff @(posedge sw_clk) begin
       if (sw_ptr_clear) begin
         rd_dat_rptr[d] <= '0;
-      end else if (!sw_logic_rst[QUEUE_READ_COPY] && line_step[d] && rd_dat_rptr[d] != rd_dat_wptr[d]) begin
+      end else if (reading && line_step[d] && rd_dat_rptr[d] != rd_dat_wptr[d]) begin
         rd_dat_rptr[d] <= rd_dat_rptr[d] + 6'd1;
       end
     end
@@ -219,8 +268,10 @@ module e2w_credit
     assume (dev_clk == phase && sw_clk == phase);
     assume (sw_rst_n == (step_count >= 7'(POWER_STEPS)));
     assume (dev_rst_n == (step_count >= 7'(POWER_STEPS + 8)));
-    assume (rx_slot_valid == '0 && !rx_flit_end && crd_take);
+    assume (rx_slot_valid == '0 && !rx_flit_end);
     assume (dev_drained && sw_drained && head_step == '0 && line_step == '0);
+    assume (dev_link_up && east_enable && dev_tx_ready && crd_threshold == 8'd1);
+    assume (tx_slot_valid == '0 && !peer_ack_valid && rx_expected == '0 && !rx_nak && !rx_rtg);
   end
 `endif
 
@@ -487,7 +538,14 @@ module e2w_credit
 
   assign loop_owed = u_dev_handshake.state == 2'd0 || u_dev_handshake.credit_owed;
 
-  assign loop_credits = 12'(u_unpack.balance[CH_REQ].committed) + 12'(u_unpack.returned_credit[CH_REQ])
+  logic [11:0] loop_carried;
+
+  assign loop_carried = 12'(u_dev_tx.held[CH_REQ])
+                      + ((u_dev_tx.out_valid && u_dev_tx.out_credit) ? 12'(u_dev_tx.tx_data[48 + 8 * CH_REQ +: 8]) : 12'd0)
+                      + ((u_dev_tx.skid_valid && u_dev_tx.skid_credit) ? 12'(u_dev_tx.skid_data[48 + 8 * CH_REQ +: 8]) : 12'd0)
+                      + (sent_crd_valid ? 12'(sent_crd[CH_REQ]) : 12'd0);
+
+  assign loop_credits = 12'(u_unpack.balance[CH_REQ].committed) + 12'(u_unpack.returned_credit[CH_REQ]) + loop_carried
                       + 12'(u_queue.pending_return[CH_REQ].pending) + 12'(u_queue.credit_adds[CH_REQ])
                       + 12'(u_queue.drop_credit[CH_REQ])
                       + 12'(u_queue.hdr_bank_channel[0].channel[CH_REQ].freed) + 12'(u_queue.hdr_bank_channel[1].channel[CH_REQ].freed)

@@ -19,10 +19,10 @@ prove: smtbmc yices
 low: abc bmc3
 
 [script]
-balance: read_slang --top e2w_credit -D FORMAL -D CHECK_BALANCE -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
-low: read_slang --top e2w_credit -G BALANCE_LIMIT=23 -D FORMAL -D SHORT_TRACE -D CHECK_BALANCE fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
-invariants: read_slang --top e2w_credit -D FORMAL -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
-overrun: read_slang --top e2w_credit -D FORMAL -D CHECK_OVERRUN -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv cells.sv e2w_credit.sv
+balance: read_slang --top e2w_credit -D FORMAL -D CHECK_BALANCE -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv crc16_beat.sv dev_replay_ram.sv dev_tx.sv cells.sv e2w_credit.sv
+low: read_slang --top e2w_credit -G BALANCE_LIMIT=23 -D FORMAL -D SHORT_TRACE -D CHECK_BALANCE fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv crc16_beat.sv dev_replay_ram.sv dev_tx.sv cells.sv e2w_credit.sv
+invariants: read_slang --top e2w_credit -D FORMAL -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv crc16_beat.sv dev_replay_ram.sv dev_tx.sv cells.sv e2w_credit.sv
+overrun: read_slang --top e2w_credit -D FORMAL -D CHECK_OVERRUN -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv crc16_beat.sv dev_replay_ram.sv dev_tx.sv cells.sv e2w_credit.sv
 
 # read_slang leaves the gclk attribute alone, so the step clock's registers
 # are made global clock registers here, before anything else is done to them
@@ -49,5 +49,8 @@ rtl/msg_unpack_gather.sv
 rtl/msg_unpack_line.sv
 rtl/msg_unpack_skid.sv
 rtl/msg_unpack.sv
+rtl/crc16_beat.sv
+rtl/dev_replay_ram.sv
+rtl/dev_tx.sv
 checks/formal/cells.sv
 checks/formal/e2w_credit.sv
