@@ -145,12 +145,22 @@ module e2w_credit
   // the first from the bank that holds the next one (msg_pack_window), over
   // entries that the write pointers it has synchronized cover, and moves data
   // pointers by at most one line a cycle (msg_pack_rows). It issues no read
-  // while drain is up, and a read issued before lands within two cycles, so
-  // the steps here stop four cycles into a drain. Otherwise they are free
-  // within those limits, and the data read is not modelled.
+  // while drain is up or the domain is in reset, and a read issued lands two
+  // cycles later, so the steps here stop two cycles after the last cycle of
+  // run. Otherwise they are free within those limits, and the data read is
+  // not modelled.
+  logic [1:0] run_age;
   logic reading;
 
-  assign reading = !sw_logic_rst[QUEUE_READ_COPY] && (!sw_drain || u_sw_handshake.drain_count < 5'd4);
+  always_ff @(posedge sw_clk) begin
+    if (!sw_logic_rst[QUEUE_READ_COPY] && !sw_drain) begin
+      run_age <= '0;
+    end else if (run_age != 2'd3) begin
+      run_age <= run_age + 2'd1;
+    end
+  end
+
+  assign reading = !sw_logic_rst[QUEUE_READ_COPY] && (!sw_drain || run_age < 2'd2);
 
   for (genvar c = 0; c < HDR_CHANNELS; c++) begin : head_reader
     localparam int MODULUS = channel_entries(c);
@@ -223,11 +233,19 @@ module e2w_credit
     assume (!(dev_rise && dev_edges == 2'd2));
   end
 
+  // edges of each clock since the other's last edge, this step included
+  logic [1:0] sw_since;
+  logic [1:0] dev_since;
+
+  assign sw_since = dev_rise ? 2'(sw_rise) : sw_edges + 2'(sw_rise);
+  assign dev_since = sw_rise ? 2'(dev_rise) : dev_edges + 2'(dev_rise);
+
   // power-on
   // Both reset pins are low together at power-on, for longer than the
-  // handshakes take to clear the pointers (16 steps are 8 cycles of each
-  // clock). Registers start with any value, so nothing is checked before.
-  localparam int POWER_STEPS = 16;
+  // handshakes take to clear the pointers and the clear takes to cross (20
+  // steps are 10 cycles of each clock). Registers start with any value, so
+  // nothing is checked before.
+  localparam int POWER_STEPS = 20;
 
   logic [5:0] power_count = '0;
   logic started;
@@ -479,6 +497,127 @@ module e2w_credit
           end else begin
             assert (u_queue.hdr_bank_channel[b].channel[c].next_index == u_queue.hdr_bank_channel[b].channel[c].credit_index + 4'd1);
             assert (u_queue.hdr_bank_channel[b].channel[c].next_lap == u_queue.hdr_bank_channel[b].channel[c].credit_lap);
+          end
+        end
+      end
+    end
+  end
+
+  // gray pointers
+  function automatic logic [4:0] gray_of(input logic [4:0] position, input int modulus);
+    logic [4:0] code;
+    code = position + 5'((32 - modulus) / 2);
+    return code ^ (code >> 1);
+  endfunction
+
+  function automatic logic [4:0] position_of(input logic [4:0] gray, input int modulus);
+    logic [4:0] code;
+    for (int i = 0; i < 5; i++) begin
+      code[i] = ^(gray >> i);
+    end
+    return code - 5'((32 - modulus) / 2);
+  endfunction
+
+  function automatic logic [5:0] lead(input logic [4:0] from, input logic [4:0] to, input int modulus);
+    return (to >= from) ? 6'(to) - 6'(from) : 6'(to) + 6'(modulus) - 6'(from);
+  endfunction
+
+  function automatic logic [4:0] step_of(input logic [4:0] position, input int modulus);
+    return (position == 5'(modulus - 1)) ? '0 : position + 5'd1;
+  endfunction
+
+  // A walk moves one step at an edge of its own clock and a clear puts it at
+  // zero, so a sample taken since lies within the edges counted since, from
+  // the walk or from zero. The prepared positions then give the sample itself,
+  // or zero after a clear.
+  for (genvar b = 0; b < 2; b++) begin : crossing
+    for (genvar c = 0; c < HDR_CHANNELS; c++) begin : channel
+      localparam int MODULUS = channel_entries(c);
+
+      logic [4:0] read_target;
+      logic [4:0] read_position;
+      logic [4:0] read_first;
+      logic [4:0] read_second;
+      logic [4:0] read_previous;
+      logic [4:0] write_target;
+      logic [4:0] write_position;
+      logic [4:0] write_first;
+      logic [4:0] write_second;
+      logic [4:0] write_previous;
+
+      assign read_target = rd_hdr_rptr[b][c];
+      assign read_position = u_queue.hdr_bank_channel[b].channel[c].read_walk.position;
+      assign read_first = position_of(u_queue.hdr_bank_channel[b].channel[c].read_sync.sync.stage1, MODULUS);
+      assign read_second = position_of(u_queue.hdr_bank_channel[b].channel[c].read_sync.sync.stage2, MODULUS);
+      assign read_previous = u_queue.hdr_bank_channel[b].channel[c].read_sync.previous;
+      assign write_target = u_queue.hdr_wptr_aligned[b][c];
+      assign write_position = u_queue.hdr_bank_channel[b].channel[c].write_walk.position;
+      assign write_first = position_of(u_queue.hdr_bank_channel[b].channel[c].write_sync.sync.stage1, MODULUS);
+      assign write_second = position_of(u_queue.hdr_bank_channel[b].channel[c].write_sync.sync.stage2, MODULUS);
+      assign write_previous = u_queue.hdr_bank_channel[b].channel[c].write_sync.previous;
+
+      // both clocks rise together at power-on, and the clear crosses by count 19
+      always_comb begin
+        if (!started && power_count >= 6'd2) begin
+          assert (sw_edges == 2'd1 && dev_edges == 2'd1);
+          assert (sw_last == !power_count[0] && dev_last == !power_count[0]);
+        end
+        if (!started && power_count >= 6'd13) begin
+          assert (read_target == '0 && read_position == '0 && write_target == '0 && write_position == '0);
+          assert (u_queue.hdr_bank_channel[b].channel[c].read_walk.gray == gray_of('0, MODULUS));
+          assert (u_queue.hdr_bank_channel[b].channel[c].write_walk.gray == gray_of('0, MODULUS));
+        end
+        if (!started && power_count >= 6'd15) begin
+          assert (u_queue.hdr_bank_channel[b].channel[c].read_sync.sync.stage1 == gray_of('0, MODULUS));
+          assert (u_queue.hdr_bank_channel[b].channel[c].write_sync.sync.stage1 == gray_of('0, MODULUS));
+        end
+        if (!started && power_count >= 6'd17) begin
+          assert (u_queue.hdr_bank_channel[b].channel[c].read_sync.sync.stage2 == gray_of('0, MODULUS));
+          assert (u_queue.hdr_bank_channel[b].channel[c].write_sync.sync.stage2 == gray_of('0, MODULUS));
+        end
+      end
+
+      always_comb begin
+        if (power_count >= 6'd19) begin
+          // walks
+          assert (sw_edges <= 2'd2 && dev_edges <= 2'd2 && sw_since <= 2'd2 && dev_since <= 2'd2);
+          assert (6'(read_target) < 6'(MODULUS) && 6'(read_position) < 6'(MODULUS));
+          assert (lead(read_position, read_target, MODULUS) <= 6'd1);
+          assert (u_queue.hdr_bank_channel[b].channel[c].read_walk.gray == gray_of(read_position, MODULUS));
+          assert (6'(write_target) < 6'(MODULUS) && 6'(write_position) < 6'(MODULUS));
+          assert (u_queue.hdr_bank_channel[b].channel[c].write_walk.gray == gray_of(write_position, MODULUS));
+
+          // samples
+          assert (6'(read_first) < 6'(MODULUS) && 6'(read_second) < 6'(MODULUS) && 6'(read_previous) < 6'(MODULUS));
+          assert (6'(write_first) < 6'(MODULUS) && 6'(write_second) < 6'(MODULUS) && 6'(write_previous) < 6'(MODULUS));
+          assert (lead(read_first, read_position, MODULUS) <= 6'(sw_since) || 6'(read_position) <= 6'(sw_since));
+          assert (lead(read_second, read_first, MODULUS) <= 6'd2 || read_first <= 5'd2);
+          assert (lead(read_previous, read_second, MODULUS) <= 6'd2 || read_second <= 5'd2);
+          assert (lead(write_first, write_position, MODULUS) <= 6'(dev_since) || 6'(write_position) <= 6'(dev_since));
+          assert (lead(write_second, write_first, MODULUS) <= 6'd2 || write_first <= 5'd2);
+          assert (lead(write_previous, write_second, MODULUS) <= 6'd2 || write_second <= 5'd2);
+          assert (wr_hdr_rptr[b][c] == read_second || (wr_hdr_rptr[b][c] == '0 && lead(read_previous, read_second, MODULUS) > 6'd2));
+          assert (rd_hdr_wptr[b][c] == write_second || (rd_hdr_wptr[b][c] == '0 && lead(write_previous, write_second, MODULUS) > 6'd2));
+        end
+      end
+
+      // prepared positions
+      for (genvar k = 0; k <= 2; k++) begin : reach
+        always_comb begin
+          if (power_count >= 6'd19) begin
+            if (k == 0) begin
+              assert (u_queue.hdr_bank_channel[b].channel[c].read_sync.reach_value[k] == read_previous);
+              assert (u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_value[k] == write_previous);
+            end else begin
+              assert (u_queue.hdr_bank_channel[b].channel[c].read_sync.reach_value[k]
+                      == step_of(u_queue.hdr_bank_channel[b].channel[c].read_sync.reach_value[k - 1], MODULUS));
+              assert (u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_value[k]
+                      == step_of(u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_value[k - 1], MODULUS));
+            end
+            assert (u_queue.hdr_bank_channel[b].channel[c].read_sync.reach_gray[k]
+                    == gray_of(u_queue.hdr_bank_channel[b].channel[c].read_sync.reach_value[k], MODULUS));
+            assert (u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_gray[k]
+                    == gray_of(u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_value[k], MODULUS));
           end
         end
       end
