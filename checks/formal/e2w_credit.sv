@@ -574,6 +574,15 @@ module e2w_credit
         if (!started && power_count >= 6'd17) begin
           assert (u_queue.hdr_bank_channel[b].channel[c].read_sync.sync.stage2 == gray_of('0, MODULUS));
           assert (u_queue.hdr_bank_channel[b].channel[c].write_sync.sync.stage2 == gray_of('0, MODULUS));
+          assert (wr_hdr_rptr[b][c] == '0 && rd_hdr_wptr[b][c] == '0);
+        end
+        if (!started && power_count >= 6'd3) begin
+          for (int k = 0; k <= 2; k++) begin
+            assert (u_queue.hdr_bank_channel[b].channel[c].read_sync.reach_gray[k]
+                    == gray_of(u_queue.hdr_bank_channel[b].channel[c].read_sync.reach_value[k], MODULUS));
+            assert (u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_gray[k]
+                    == gray_of(u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_value[k], MODULUS));
+          end
         end
       end
 
@@ -619,6 +628,89 @@ module e2w_credit
             assert (u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_gray[k]
                     == gray_of(u_queue.hdr_bank_channel[b].channel[c].write_sync.reach_value[k], MODULUS));
           end
+        end
+      end
+    end
+  end
+
+  // handshake steps
+  // The reader's run age and the unpacker's drain flags follow the state a
+  // cycle or two late.
+  always_comb begin
+    if (power_count >= 6'd5) begin
+      assert (!u_dev_handshake.clear_for_peer || dev_ptr_clear);
+      assert (!u_sw_handshake.clear_for_peer || sw_ptr_clear);
+      assert (u_dev_handshake.state == 2'd0 || (u_dev_handshake.leave_count == '0 && u_dev_handshake.hold_age == '0));
+      assert (u_sw_handshake.state == 2'd0 || (u_sw_handshake.leave_count == '0 && u_sw_handshake.hold_age == '0));
+      assert (u_dev_handshake.leave_count == '0 || u_dev_handshake.hold_age == 4'd12);
+      assert (u_sw_handshake.leave_count == '0 || u_sw_handshake.hold_age == 4'd12);
+      assert (u_dev_handshake.leave_count != 3'd1 || dev_ptr_clear);
+      assert (u_sw_handshake.leave_count != 3'd1 || sw_ptr_clear);
+      assert (u_dev_handshake.state != 2'd1 || !u_dev_handshake.ack);
+      assert (u_sw_handshake.state != 2'd1 || !u_sw_handshake.ack);
+      assert (u_sw_handshake.state != 2'd2 || 5'(run_age) >= u_sw_handshake.drain_count || run_age == 2'd3);
+      assert (u_sw_handshake.state != 2'd3 || run_age >= 2'd2);
+      assert (u_dev_handshake.state != 2'd3 || (u_unpack.draining && !u_unpack.flush_ready));
+      assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count == '0 || (u_unpack.draining && !u_unpack.flush_ready));
+    end
+  end
+
+  // cleared sides
+  // A side that has acknowledged, or has cleared its pointers to leave hold,
+  // keeps its own pointers at zero until it runs.
+  logic [1:0][HDR_CHANNELS-1:0] dev_rest;
+  logic [1:0][HDR_CHANNELS-1:0] sw_rest;
+  logic dev_zero;
+  logic sw_zero;
+
+  assign dev_zero = &dev_rest;
+  assign sw_zero = &sw_rest;
+
+  always_comb begin
+    if (power_count >= 6'd19) begin
+      if (u_dev_handshake.state == 2'd3 && !dev_ptr_clear) begin
+        assert (dev_zero);
+      end
+      if (u_sw_handshake.state == 2'd3 && !sw_ptr_clear) begin
+        assert (sw_zero);
+      end
+      if (u_dev_handshake.state == 2'd0 && u_dev_handshake.leave_count >= 3'd2) begin
+        assert (dev_zero);
+      end
+      if (u_sw_handshake.state == 2'd0 && u_sw_handshake.leave_count >= 3'd2) begin
+        assert (sw_zero);
+      end
+    end
+  end
+
+  // pointers per bank and channel
+  for (genvar b = 0; b < 2; b++) begin : order
+    for (genvar c = 0; c < HDR_CHANNELS; c++) begin : channel
+      localparam int ROWS = channel_rows(c);
+      localparam int MODULUS = channel_entries(c);
+
+      logic [4:0] commit;
+      logic [4:0] seen;
+      logic [4:0] aligned;
+      logic [4:0] wrote;
+      logic [4:0] next;
+
+      assign commit = 5'(u_queue.hdr_bank_channel[b].channel[c].commit_index)
+                    + (u_queue.hdr_bank_channel[b].channel[c].commit_lap ? 5'(ROWS) : 5'd0);
+      assign seen = 5'(u_queue.hdr_bank_channel[b].channel[c].seen_index)
+                  + (u_queue.hdr_bank_channel[b].channel[c].seen_lap ? 5'(ROWS) : 5'd0);
+      assign aligned = u_queue.hdr_wptr_aligned[b][c];
+      assign wrote = u_unpack.hdr_pointer[b].channel[c].wrote;
+      assign next = u_unpack.channel[c].unit.pointer_state[b];
+
+      assign dev_rest[b][c] = commit == '0 && aligned == '0 && wrote == '0 && next == '0
+                            && u_unpack.channel[c].unit.pointer_kept[b] == '0
+                            && crossing[b].channel[c].write_position == '0;
+      assign sw_rest[b][c] = crossing[b].channel[c].read_target == '0 && crossing[b].channel[c].read_position == '0;
+
+      always_comb begin
+        if (power_count >= 6'd19) begin
+          assert (6'(seen) < 6'(MODULUS) && seen == u_unpack.hdr_seen[b][c]);
         end
       end
     end
@@ -696,6 +788,13 @@ module e2w_credit
   always_comb begin
     if (power_count >= 6'd5) begin
       assert (loop_credits <= 12'(channel_entries(CH_REQ)));
+    end
+  end
+
+  // a flit that has not overrun draws its heads from the room alone
+  always_comb begin
+    if (power_count >= 6'd5 && !u_unpack.overran && !u_unpack.rollback_late) begin
+      assert (9'(u_unpack.balance[CH_REQ].room_state) + 9'(u_unpack.credit[CH_REQ].open_all) == 9'(u_unpack.balance[CH_REQ].committed));
     end
   end
 `endif
