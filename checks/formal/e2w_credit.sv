@@ -646,10 +646,14 @@ module e2w_credit
       assert (u_sw_handshake.leave_count == '0 || u_sw_handshake.hold_age == 4'd12);
       assert (u_dev_handshake.leave_count != 3'd1 || dev_ptr_clear);
       assert (u_sw_handshake.leave_count != 3'd1 || sw_ptr_clear);
-      assert (u_dev_handshake.state != 2'd1 || !u_dev_handshake.ack);
-      assert (u_sw_handshake.state != 2'd1 || !u_sw_handshake.ack);
+      assert (u_dev_handshake.state != 2'd1 || (!u_dev_handshake.ack && !u_dev_handshake.clear_for_peer));
+      assert (u_sw_handshake.state != 2'd1 || (!u_sw_handshake.ack && !u_sw_handshake.clear_for_peer));
       assert (u_sw_handshake.state != 2'd2 || 5'(run_age) >= u_sw_handshake.drain_count || run_age == 2'd3);
       assert (u_sw_handshake.state != 2'd3 || run_age >= 2'd2);
+      assert (!u_sw_handshake.clear_for_peer || u_sw_handshake.state != 2'd2 || run_age == 2'd3);
+      assert (!u_dev_handshake.clear_for_peer || u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count == '0);
+      assert (u_sw_handshake.state != 2'd0 || u_sw_handshake.hold_age >= 4'd3 || 4'(run_age) >= u_sw_handshake.hold_age);
+      assert (u_sw_handshake.state != 2'd0 || u_sw_handshake.hold_age < 4'd3 || run_age == 2'd3);
       assert (u_dev_handshake.state != 2'd3 || (u_unpack.draining && !u_unpack.flush_ready));
       assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count == '0 || (u_unpack.draining && !u_unpack.flush_ready));
     end
@@ -683,6 +687,79 @@ module e2w_credit
     end
   end
 
+  // hold seen by the other side
+  // Counts of the other side's edges at which a hold flag was up, so that a
+  // hold of some age is known to have crossed. An edge of one clock comes at
+  // most every two edges of the other.
+  logic [2:0] sw_hold_count;
+  logic [2:0] dev_hold_count;
+
+  always_ff @(posedge sw_clk) begin
+    if (!u_dev_handshake.holding) begin
+      sw_hold_count <= '0;
+    end else if (sw_hold_count != 3'd7) begin
+      sw_hold_count <= sw_hold_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge dev_clk) begin
+    if (!u_sw_handshake.holding) begin
+      dev_hold_count <= '0;
+    end else if (dev_hold_count != 3'd7) begin
+      dev_hold_count <= dev_hold_count + 3'd1;
+    end
+  end
+
+  always_comb begin
+    if (!started && power_count >= 6'd5) begin
+      assert (run_age >= 2'd1);
+    end
+    if (!started && power_count >= 6'd7) begin
+      assert (run_age >= 2'd2);
+    end
+    if (!started && power_count >= 6'd9) begin
+      assert (run_age == 2'd3);
+    end
+    if (power_count >= 6'd19) begin
+      assert (sw_hold_count == '0 || u_sw_handshake.peer_sync.stage1[0]);
+      assert (sw_hold_count < 3'd2 || u_sw_handshake.peer_sync.stage2[0]);
+      assert (dev_hold_count == '0 || u_dev_handshake.peer_sync.stage1[0]);
+      assert (dev_hold_count < 3'd2 || u_dev_handshake.peer_sync.stage2[0]);
+      assert (!u_dev_handshake.holding || sw_hold_count == 3'd7 || 5'(u_dev_handshake.hold_age) <= 5'(sw_hold_count) * 5'd2 + 5'(dev_since));
+      assert (!u_sw_handshake.holding || dev_hold_count == 3'd7 || 5'(u_sw_handshake.hold_age) <= 5'(dev_hold_count) * 5'd2 + 5'(sw_since));
+      assert (sw_hold_count < 3'd3 || u_sw_handshake.state != 2'd1);
+      assert (dev_hold_count < 3'd3 || u_dev_handshake.state != 2'd1);
+      assert (sw_hold_count < 3'd4 || run_age >= 2'd1);
+      assert (sw_hold_count < 3'd5 || run_age >= 2'd2);
+    end
+  end
+
+  // A drain entered from hold finds the unpacker as its reset left it.
+  logic [HDR_CHANNELS-1:0] fresh;
+
+  for (genvar c = 0; c < HDR_CHANNELS; c++) begin : gather_reset
+    assign fresh[c] = !u_unpack.channel[c].unit.one_state && !u_unpack.channel[c].unit.two_state
+                   && !u_unpack.channel[c].unit.one_kept && !u_unpack.channel[c].unit.two_kept;
+  end
+
+  // acknowledges
+  // A side acknowledges only with its pointers cleared and still, so an
+  // acknowledge sampled by the other side comes with a cleared pointer
+  // sampled at the same edge.
+  always_comb begin
+    if (power_count >= 6'd19) begin
+      if (u_sw_handshake.ack) begin
+        assert (sw_zero && !reading && u_sw_handshake.state != 2'd1);
+      end
+      if (u_dev_handshake.ack) begin
+        assert (dev_zero && u_dev_handshake.state != 2'd1);
+        assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count != '0 || (!u_unpack.flush_ready && !u_unpack.rollback_late));
+        for (int c = 0; c < HDR_CHANNELS; c++) begin
+          assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count != '0 || fresh[c]);
+        end
+      end
+    end
+  end
   // pointers per bank and channel
   for (genvar b = 0; b < 2; b++) begin : order
     for (genvar c = 0; c < HDR_CHANNELS; c++) begin : channel
@@ -711,6 +788,10 @@ module e2w_credit
       always_comb begin
         if (power_count >= 6'd19) begin
           assert (6'(seen) < 6'(MODULUS) && seen == u_unpack.hdr_seen[b][c]);
+          assert (!u_dev_handshake.peer_sync.stage1[1] || crossing[b].channel[c].read_first == '0);
+          assert (!u_dev_handshake.peer_sync.stage2[1] || crossing[b].channel[c].read_second == '0);
+          assert (!u_sw_handshake.peer_sync.stage1[1] || crossing[b].channel[c].write_first == '0);
+          assert (!u_sw_handshake.peer_sync.stage2[1] || crossing[b].channel[c].write_second == '0);
         end
       end
     end
