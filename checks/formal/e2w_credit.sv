@@ -651,7 +651,7 @@ module e2w_credit
       assert (u_sw_handshake.state != 2'd2 || 5'(run_age) >= u_sw_handshake.drain_count || run_age == 2'd3);
       assert (u_sw_handshake.state != 2'd3 || run_age >= 2'd2);
       assert (!u_sw_handshake.clear_for_peer || u_sw_handshake.state != 2'd2 || run_age == 2'd3);
-      assert (!u_dev_handshake.clear_for_peer || u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count == '0);
+      assert (!u_dev_handshake.clear_for_peer || u_dev_handshake.state != 2'd2 || (u_dev_handshake.drain_count == '0 && u_dev_handshake.credit_owed));
       assert (u_sw_handshake.state != 2'd0 || u_sw_handshake.hold_age >= 4'd3 || 4'(run_age) >= u_sw_handshake.hold_age);
       assert (u_sw_handshake.state != 2'd0 || u_sw_handshake.hold_age < 4'd3 || run_age == 2'd3);
       assert (u_dev_handshake.state != 2'd3 || (u_unpack.draining && !u_unpack.flush_ready));
@@ -664,6 +664,8 @@ module e2w_credit
   // keeps its own pointers at zero until it runs.
   logic [1:0][HDR_CHANNELS-1:0] dev_rest;
   logic [1:0][HDR_CHANNELS-1:0] sw_rest;
+  logic [1:0][HDR_CHANNELS-1:0] read_first_rest;
+  logic [1:0][HDR_CHANNELS-1:0] write_first_rest;
   logic dev_zero;
   logic sw_zero;
 
@@ -742,6 +744,12 @@ module e2w_credit
                    && !u_unpack.channel[c].unit.one_kept && !u_unpack.channel[c].unit.two_kept;
   end
 
+  always_comb begin
+    if (power_count >= 6'd19 && u_dev_handshake.state == 2'd2 && u_dev_handshake.drain_count == '0 && u_dev_handshake.credit_owed) begin
+      assert (&fresh && !u_unpack.flush_ready && !u_unpack.rollback_late);
+    end
+  end
+
   // acknowledges
   // A side acknowledges only with its pointers cleared and still, so an
   // acknowledge sampled by the other side comes with a cleared pointer
@@ -753,13 +761,43 @@ module e2w_credit
       end
       if (u_dev_handshake.ack) begin
         assert (dev_zero && u_dev_handshake.state != 2'd1);
-        assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count != '0 || (!u_unpack.flush_ready && !u_unpack.rollback_late));
-        for (int c = 0; c < HDR_CHANNELS; c++) begin
-          assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count != '0 || fresh[c]);
-        end
+        assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.credit_owed);
       end
     end
   end
+  // acknowledges sampled
+  // A cleared side stays cleared until its pointers move, so an acknowledge
+  // sampled by the other side still finds it cleared unless the reader or
+  // the writer has had a cycle to move since the sample. The flags below
+  // mark such cycles since each of the last two edges of the sampling clock.
+  logic reading_last;
+  logic writing_last;
+  logic [1:0] read_since_state;
+  logic [1:0] write_since_state;
+  logic [1:0] read_since;
+  logic [1:0] write_since;
+
+  always_ff @(posedge formal_clock) begin
+    reading_last <= reading;
+    writing_last <= u_dev_handshake.state == 2'd1 || (u_dev_handshake.state == 2'd2 && !u_dev_handshake.credit_owed);
+    read_since_state <= read_since;
+    write_since_state <= write_since;
+  end
+
+  assign read_since[0] = (dev_rise ? 1'b0 : read_since_state[0]) || (sw_rise && reading_last);
+  assign read_since[1] = (dev_rise ? read_since_state[0] : read_since_state[1]) || (sw_rise && reading_last);
+  assign write_since[0] = (sw_rise ? 1'b0 : write_since_state[0]) || (dev_rise && writing_last);
+  assign write_since[1] = (sw_rise ? write_since_state[0] : write_since_state[1]) || (dev_rise && writing_last);
+
+  always_comb begin
+    if (power_count >= 6'd19) begin
+      assert (!u_dev_handshake.peer_sync.stage1[1] || sw_zero || read_since[0]);
+      assert (!u_dev_handshake.peer_sync.stage2[1] || (sw_zero && &read_first_rest) || read_since[1]);
+      assert (!u_sw_handshake.peer_sync.stage1[1] || dev_zero || write_since[0]);
+      assert (!u_sw_handshake.peer_sync.stage2[1] || (dev_zero && &write_first_rest) || write_since[1]);
+    end
+  end
+
   // pointers per bank and channel
   for (genvar b = 0; b < 2; b++) begin : order
     for (genvar c = 0; c < HDR_CHANNELS; c++) begin : channel
@@ -784,6 +822,8 @@ module e2w_credit
                             && u_unpack.channel[c].unit.pointer_kept[b] == '0
                             && crossing[b].channel[c].write_position == '0;
       assign sw_rest[b][c] = crossing[b].channel[c].read_target == '0 && crossing[b].channel[c].read_position == '0;
+      assign read_first_rest[b][c] = crossing[b].channel[c].read_first == '0;
+      assign write_first_rest[b][c] = crossing[b].channel[c].write_first == '0;
 
       always_comb begin
         if (power_count >= 6'd19) begin
