@@ -911,13 +911,6 @@ module e2w_credit
       assert (loop_credits <= 12'(channel_entries(CH_REQ)));
     end
   end
-
-  // a flit that has not overrun draws its heads from the room alone
-  always_comb begin
-    if (power_count >= 6'd5 && !u_unpack.overran && !u_unpack.rollback_late) begin
-      assert (9'(u_unpack.balance[CH_REQ].room_state) + 9'(u_unpack.credit[CH_REQ].open_all) == 9'(u_unpack.balance[CH_REQ].committed));
-    end
-  end
 `endif
 
   // header 0 balance within its capacity

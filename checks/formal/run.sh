@@ -10,7 +10,7 @@ expect=$1
 out=$2
 shift 2
 here=$(dirname "$0")
-seconds=${FORMAL_TASK_SECONDS:-1200}
+seconds=${FORMAL_TASK_SECONDS:-600}
 
 fail() {
     echo "FORMAL FAIL, $*"
