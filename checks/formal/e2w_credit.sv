@@ -556,7 +556,7 @@ module e2w_credit
       assign write_second = position_of(u_queue.hdr_bank_channel[b].channel[c].write_sync.sync.stage2, MODULUS);
       assign write_previous = u_queue.hdr_bank_channel[b].channel[c].write_sync.previous;
 
-      // both clocks rise together at power-on, and the clear crosses by count 19
+      // power-on samples
       always_comb begin
         if (!started && power_count >= 6'd2) begin
           assert (sw_edges == 2'd1 && dev_edges == 2'd1);
@@ -765,21 +765,25 @@ module e2w_credit
       end
     end
   end
+
   // acknowledges sampled
   // A cleared side stays cleared until its pointers move, so an acknowledge
   // sampled by the other side still finds it cleared unless the reader or
   // the writer has had a cycle to move since the sample. The flags below
   // mark such cycles since each of the last two edges of the sampling clock.
   logic reading_last;
+  logic writing;
   logic writing_last;
   logic [1:0] read_since_state;
   logic [1:0] write_since_state;
   logic [1:0] read_since;
   logic [1:0] write_since;
 
+  assign writing = u_dev_handshake.state == 2'd1 || (u_dev_handshake.state == 2'd2 && !u_dev_handshake.credit_owed);
+
   always_ff @(posedge formal_clock) begin
     reading_last <= reading;
-    writing_last <= u_dev_handshake.state == 2'd1 || (u_dev_handshake.state == 2'd2 && !u_dev_handshake.credit_owed);
+    writing_last <= writing;
     read_since_state <= read_since;
     write_since_state <= write_since;
   end
