@@ -24,8 +24,10 @@ low: read_slang --top e2w_credit -G BALANCE_LIMIT=23 -D FORMAL -D SHORT_TRACE -D
 invariants: read_slang --top e2w_credit -D FORMAL -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv crc16_beat.sv dev_replay_ram.sv dev_tx.sv cells.sv e2w_credit.sv
 overrun: read_slang --top e2w_credit -D FORMAL -D CHECK_OVERRUN -D CHECK_INVARIANTS fcp_pkg.sv sync_2ff.sv reset_sync.sv reset_handshake.sv gray_pointer_tx.sv gray_pointer_rx.sv clock_gate.sv hdr_bank_ram.sv data_queue_ram.sv msg_queue.sv msg_unpack_gather.sv msg_unpack_line.sv msg_unpack_skid.sv msg_unpack.sv crc16_beat.sv dev_replay_ram.sv dev_tx.sv cells.sv e2w_credit.sv
 
-# read_slang leaves the gclk attribute alone, so the step clock's registers
-# are made global clock registers here, before anything else is done to them
+# read_slang ignores the gclk attribute and leaves the step clock undriven, so
+# its registers become global clock registers here, before prep folds the
+# clock to a constant. The mark the pass leaves on the wire is dropped, since
+# nothing reads the wire and formalff -hierarchy stops on it.
 formalff -clk2ff e2w_credit/w:formal_clock %co1:+[CLK]
 setattr -unset replaced_by_gclk e2w_credit/w:formal_clock
 
