@@ -51,13 +51,13 @@ longer than a working session at this size, after about six hours of flow.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| bench | every run passes | 12 of 12 runs pass, `credit_stall` among them (18 of 18 items) | `signoff run --only lock,design,bench`, commit 97f5be3 | met |
-| west throughput | 8.0 sw_clk cycles per flit | 8.000 on the bench's seed; over workload seeds 1 to 500, 10 runs miss it (8.083 to 8.250) | workload run and `make seed-sweep`, commit ee59ffe (the same figures as b097f50 on every seed) | met on the bench's seed, open over seeds |
+| bench | every run passes | 12 of 12 runs pass, `credit_stall` among them (18 of 18 items) | `signoff run --only lock,design,bench`, commits 97f5be3 and f86d091 | met |
+| west throughput | 8.0 sw_clk cycles per flit | 8.000 on the bench's seed; over workload seeds 1 to 500, 10 runs miss it (8.083 to 8.250) | workload run and `make seed-sweep`, commit f86d091 (every run's output the same as at 9a85657 apart from the simulator's closing lines, and ee59ffe gave the same figures as b097f50 on every seed) | met on the bench's seed, open over seeds |
 | east throughput | 2.0 dev_clk cycles per flit | 2.000 on the bench's seed; over seeds 1 to 500, 4 runs miss it (2.025 to 2.050) | same | met on the bench's seed, open over seeds |
 | W2E latency | 15.33 ns | 14.619 ns (15.169 ns worst over seeds 1 to 500) | same | met |
-| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only mutants -j 6`, commit ee59ffe | met |
-| coverage | 90% of lines and branches | 99.3% of lines (2,315 of 2,332), 98.2% of branches (1,087 of 1,107) | `signoff run --only coverage`, commit ee59ffe | met |
-| internal checks | every bench run passes the bound checkers and the RTL's assertions | 12 of 12, built with `--assert` (commit 97f5be3); all four broken copies stopped, both snoop cases only with their idle count cut to 0 | `make internal-checks`, `make internal-checks-negative`, commit 97f5be3 | met |
+| mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only mutants -j 6`, commit f86d091 | met |
+| coverage | 90% of lines and branches | 99.3% of lines (2,334 of 2,351), 98.2% of branches (1,087 of 1,107) | `signoff run --only coverage`, commit f86d091 | met |
+| internal checks | every bench run passes the bound checkers and the RTL's assertions | 12 of 12, built with `--assert`; all four broken copies stopped, both snoop cases only with their idle count cut to 0 | `make internal-checks`, `make internal-checks-negative`, commits 97f5be3 and f86d091 | met |
 | setup, func and capture, SS, 5% OCV, placed | slack >= -44 ps (sw_clk), -50 ps (dev_clk) at placement | sw_clk -126.6 ps (486 endpoints), dev_clk -20.1 ps with the RTL of ee59ffe (run 43); sw_clk -75.7 ps (159 endpoints), dev_clk +2.1 ps before it (run 38); -159.5 and -96.7 ps with one repair call (run 37); -230.9 and -201.0 ps placed on wirelength (run 30) | run 43: `make place` of commit 03981d2 in a clean tree; run 38: run 37's placement (commit 7da49f9) through the repair stage as committed since | met for dev_clk, open for sw_clk |
 | setup, func, SS, global route estimate | slack >= 0 | sw_clk -1,398.4 ps after the first route, -682.0 ps after repair_design and -522.8 ps after the setup pass; dev_clk -451.5 ps (run 23); on the first route of run 38's placement sw_clk -872.2 ps and dev_clk -216.9 ps, no repair run (run 41) | runs 23 and 41 | open |
 | setup, routed, sign-off timer | slack >= 0 | sw_clk -672.6 ps and dev_clk -615.2 ps (func and capture SS), -365.2 and -65.8 ps (TT), -214.4 and +126.6 ps (FF); shift met at every corner (run 23); run 20 on run 15's views read -2.084 ns | run 23, the timer reports of the sign-off command (its slack check's items not seen) | open |
@@ -81,13 +81,15 @@ longer than a working session at this size, after about six hours of flow.
 
 ### RTL freeze
 
-The RTL was frozen at commit d939119. Three changes have followed, each named with its reason in its commit:
+The RTL was frozen at commit d939119. Four changes have followed, each named with its reason in its commit:
 b041e6f counts a returned credit into the unpacker's balance only when the flit that carries it leaves the
 transmit port, on both links, for the failing bench run `credit_stall`; 4f24495 writes bit 0 of each staged
 device flit from the protocol constant, for the sign-off rtl check of run 15; ee59ffe has the packers' windows
 compare their issue pointers with each prepared position of the synchronized header write pointers and pick
 the result by the synchronizer's hit, for the placed timing of run 38, with the same behaviour cycle for
-cycle. Every run in `runs/` up to run
+cycle; f86d091 finds the windows' channel holding a cycle early, compares the response channel's write
+pointers by position as well and makes the read choice one-hot, for the placed timing of run 43, again with
+the same behaviour cycle for cycle (`runs/18_window_paths.rst`). Every run in `runs/` up to run
 22 used the RTL of d939119; run 23 is the first to use the changed RTL (213,477 cells after synthesis, against
 212,105). A later change to `rtl/`, `models/` or the file list of `design.json` needs a reason from a report,
 a review finding or a failing test, named in its commit. At the planned 52% starting utilization the
@@ -143,7 +145,7 @@ run 23; the RTL of d939119 gave 358.830 x 239.220 um in run 12).
   header banks, 132 um from the buffer that feeds them. On run 23's final database (clusters of 20 within
   25 um) dev_clk reads 434.5 ps with 90.2 ps of skew in func mode at SS (537.6 ps in shift mode), and sw_clk
   361.4 ps with 59.9 ps.
-- Over workload seeds 1 to 500 (`make seed-sweep`, commit ee59ffe, the same figures as b097f50 on every seed), 14 runs miss a
+- Over workload seeds 1 to 500 (`make seed-sweep`, commit f86d091, every run's output the same as at 9a85657 apart from the simulator's closing lines and ee59ffe's figures the same as b097f50's), 14 runs miss a
   throughput limit: 10 the west rate (8.083 to 8.250 cycles per flit, seeds 127, 196, 212, 273, 377, 395,
   425, 462, 468 and 493) and 4 the east rate (2.025 to 2.050, seeds 92, 262, 268 and 323); the other 486 pass
   every check, and no RTL assertion fires. Probes on every missing seed at commit 03981d2 show one cause in
@@ -190,13 +192,21 @@ run 23; the RTL of d939119 gave 358.830 x 239.220 um in run 12).
   within the channel's capacity, 32 at most); and header bank reads on idle cycles that no output uses. The
   sign-off bench may not look inside the block, so only `make internal-checks` sees the last one (its bank read
   check stops every run on that mutant). `make formal` states the first two as properties of the E2W credit
-  loop (unpacker and queue, two free clocks). It proves a task of supporting invariants, but both claims end
-  UNKNOWN: the induction still starts from unreachable states (outstanding heads below zero, a read pointer
-  outside the credit and committed pointers, a full gather with a garbage room) that need conservation across
-  the queue rows, the gather and skid contents and the synchronized pointers. The harness also still returns
-  credits to the unpacker when the queue frees them, the wiring before commit b041e6f, and with `read_slang`
-  its step clock is a free input. Its negative target, with the balance bound lowered to 23, fails as it
-  should.
+  loop. It builds the loop from the unpacker, the queue and `dev_tx` under two free clocks, wired as in
+  `aegaeon_fcp`, so a return reaches the balance only with the flit that carries it, and its reader takes a
+  channel's entries in order and stops two cycles after run. Its invariants task proves that the Gray
+  pointers cross correctly, that both reset handshakes follow their steps, and that an acknowledge sampled
+  on either clock comes with the other side's pointers cleared and still. Both claims still end UNKNOWN
+  (`make formal` at commit d546837: invariants PASS in 83 s, balance and overrun UNKNOWN in 46 and 37 s).
+  The balance induction starts from queue rows holding more heads than an entry carries and from a commit
+  pointer outside the credit and write pointers; the overrun induction starts from a gather that finds its
+  next bank full while its balance has room. Closing them needs the order of the pointers from the credit
+  pointer to the writer once a side leaves hold, and the heads carried through the gather and skid data.
+  Each task stops after ten minutes and counts as a failure. The negative target, with the balance bound
+  lowered to 23, fails as it should. Broken copies of the harness and the pointer logic were seen to fail
+  the Gray, handshake, clear and acknowledge invariants; the relations between hold counts and hold ages,
+  and the two flags that record a reader or writer cycle after a sampled acknowledge, have not been seen
+  to fail on a bad input.
 - The snoop idle release check of `make internal-checks` stops a copy of the RTL whose packer idle count is cut
   from 32 cycles to 0, in each direction, but not one cut to 1 or 2 cycles: with those, no head left early in
   any of the 12 runs, because the responses reach the queue within that time. Before credit returns waited for
@@ -249,6 +259,7 @@ controller simulation with its negative case on the synthesized netlist.
 | `make cts`, `make route`, `make final` | clock trees with repair, global and detailed routing, fill and the final database, netlist, DEF and GDS |
 | `make signoff` | the whole flow to GDS, `signoff run` in full, and the project's own checks below on the final views |
 | `make floorplan-check` | holds the placed design to the floorplan targets |
+| `make netlist-timing` | setup timing of the synthesized netlist with pin loads only, worst slack by start point, to judge an RTL change before placement (no placement figure) |
 | `make picture`, `make routed-picture` | layout pictures of the placed database and of the final database (`runs/placed.png`, `runs/routed.png`) |
 | `make early` | `signoff run --early` on the stitched database |
 | `make clock-check`, `make clock-check-negative` | insertion and skew per domain, mode and corner, and the SLVT share; the negative target delays one sink and must fail |
