@@ -521,3 +521,15 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - 216,721
      - not read
      - 17_pointer_positions
+   * - 44
+     - f86d091, ``make place`` in a clean tree
+     - repair round 1, stopped unfinished
+     - -430.5 at repair start (1,891 endpoints)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 214,708 after synthesis
+     - not read
+     - 18_window_paths
