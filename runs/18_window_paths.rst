@@ -102,11 +102,20 @@ channel register (``read2_channel``) now leads, since it selects the arriving ch
 take decision. Before repair its worst path passes an AND2 that drives 25 fF with 206 ps of slew and an AND3
 of 162 ps, drive that repair normally buys back.
 
-The run did not reach a placed figure. The first repair round was still running after 2 hours 20 minutes,
-without printing a progress line, where run 43's whole repair stage with three rounds took 2 hours 38
-minutes. A stack sample showed it in the unbuffering move, estimating slews after a buffer removal and
-sorting vertices by level. The run was stopped at the end of the working session, so run 44 gives no
-detailed placement slack, cell count or congestion estimate.
+The run did not reach a placed figure. The first repair round took 2 hours 12 minutes, where run 43's whole
+repair stage with three rounds took 2 hours 38 minutes; a stack sample during it showed the unbuffering move,
+estimating slews after a buffer removal and sorting vertices by level. It ended at -186.9 ps with 780
+violating endpoints, its worst the read enable of the E2W header bank 0 macro:
+
+.. code-block:: text
+
+   final |  29 |  1525 |  119 |  1 |  90 | +0.0% | -186.866 | -208761.0 | -26670.7 |  780 | u_e2w_queue.hdr_bank\[0\].ram.gen_macro\[0\].macro/ren_in
+   repair round 1: worst slack -186.86641198034732
+
+Run 43's first round had reached -154.3 ps with 2,036 endpoints and run 38's -110.2 ps, so the change leaves
+far fewer failing endpoints but a worse worst path after one round. The second round was still running when
+the working session had to land, and the run was stopped there, so run 44 gives no detailed placement slack,
+cell count or congestion estimate.
 
 Not run: the placed timing of f86d091, its congestion estimate and picture, and a second placement of
 either commit to measure the placer's spread. The netlist timing and the repair start are the only timing

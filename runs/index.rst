@@ -523,8 +523,8 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - 17_pointer_positions
    * - 44
      - f86d091, ``make place`` in a clean tree
-     - repair round 1, stopped unfinished
-     - -430.5 at repair start (1,891 endpoints)
+     - repair round 2, stopped unfinished
+     - -186.9 after repair round 1 (780 endpoints), -430.5 at repair start
      - not read
      - not read
      - not run

@@ -25,7 +25,7 @@ The placed design of run 43 (timing-driven global placement, `make place` of com
 
 The block is not signed off, and no `make signoff` has reached a verdict. The bench passes every run and the
 mutants, coverage and internal checks pass, but placed timing misses sw_clk's target by about 32 ps at best (run 38; -126.6 ps in run 43,
-`make place` of commit 03981d2; the present RTL of f86d091 has no placed figure, since run 44 stopped in repair),
+`make place` of commit 03981d2; the present RTL of f86d091 has no placed figure, since run 44 was stopped in repair),
 routed timing is far from the targets (run 23, before the placement changes of runs 37 and 38), the netlist
 is four times its planned size, the clock trees miss their limits, and detailed routing is far from clean. Figures name their
 source: the bench, mutants and coverage figures come from the commits named, and the flow figures from the
@@ -58,7 +58,7 @@ longer than a working session at this size, after about six hours of flow.
 | mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 19 of 20 | `signoff run --only mutants -j 6`, commit f86d091 | met |
 | coverage | 90% of lines and branches | 99.3% of lines (2,334 of 2,351), 98.2% of branches (1,087 of 1,107) | `signoff run --only coverage`, commit f86d091 | met |
 | internal checks | every bench run passes the bound checkers and the RTL's assertions | 12 of 12, built with `--assert`; all four broken copies stopped, both snoop cases only with their idle count cut to 0 | `make internal-checks`, `make internal-checks-negative`, commits 97f5be3 and f86d091 | met |
-| setup, func and capture, SS, 5% OCV, placed | slack >= -44 ps (sw_clk), -50 ps (dev_clk) at placement | f86d091: not reached, repair starts from -430.5 ps with 1,891 endpoints and run 44 stopped in its first round; sw_clk -126.6 ps (486 endpoints), dev_clk -20.1 ps with the RTL of ee59ffe (run 43); sw_clk -75.7 ps (159 endpoints), dev_clk +2.1 ps before it (run 38); -159.5 and -96.7 ps with one repair call (run 37); -230.9 and -201.0 ps placed on wirelength (run 30) | run 43: `make place` of commit 03981d2 in a clean tree; run 38: run 37's placement (commit 7da49f9) through the repair stage as committed since | met for dev_clk, open for sw_clk |
+| setup, func and capture, SS, 5% OCV, placed | slack >= -44 ps (sw_clk), -50 ps (dev_clk) at placement | f86d091: not reached, -186.9 ps with 780 endpoints after the first repair round of run 44, stopped in its second; sw_clk -126.6 ps (486 endpoints), dev_clk -20.1 ps with the RTL of ee59ffe (run 43); sw_clk -75.7 ps (159 endpoints), dev_clk +2.1 ps before it (run 38); -159.5 and -96.7 ps with one repair call (run 37); -230.9 and -201.0 ps placed on wirelength (run 30) | run 43: `make place` of commit 03981d2 in a clean tree; run 38: run 37's placement (commit 7da49f9) through the repair stage as committed since | met for dev_clk, open for sw_clk |
 | setup, func, SS, global route estimate | slack >= 0 | sw_clk -1,398.4 ps after the first route, -682.0 ps after repair_design and -522.8 ps after the setup pass; dev_clk -451.5 ps (run 23); on the first route of run 38's placement sw_clk -872.2 ps and dev_clk -216.9 ps, no repair run (run 41) | runs 23 and 41 | open |
 | setup, routed, sign-off timer | slack >= 0 | sw_clk -672.6 ps and dev_clk -615.2 ps (func and capture SS), -365.2 and -65.8 ps (TT), -214.4 and +126.6 ps (FF); shift met at every corner (run 23); run 20 on run 15's views read -2.084 ns | run 23, the timer reports of the sign-off command (its slack check's items not seen) | open |
 | setup, shift | slack >= 0 | +611.7 ps over the whole design | runs 37 and 38, after repair and detailed placement | met at placement |
@@ -120,9 +120,10 @@ run 23; the RTL of d939119 gave 358.830 x 239.220 um in run 12).
   a cycle early, compares the response channel's write pointers by position and makes its read choice
   one-hot. With pin loads only, the synthesized netlist goes from -54.0 ps (17 failing endpoints) to +5.6 ps
   on sw_clk (`make netlist-timing`). Run 44, `make place` of it, starts repair from -430.5 ps with 1,891
-  violating endpoints (run 43: -493.6 ps and 4,068), now led by the window's arriving channel register, but
-  its first repair round was still running after more than two hours, slower than run 43's whole stage, and
-  the run was stopped unfinished, so the change has no placed figure yet (`runs/18_window_paths.rst`).
+  violating endpoints (run 43: -493.6 ps and 4,068), now led by the window's arriving channel register. Its
+  first repair round took 2 hours 12 minutes and reached -186.9 ps with 780 endpoints (run 43: -154.3 ps and
+  2,036), the worst at the read enable of an E2W header bank, and the run was stopped in its second round to
+  land, so the change has no placed figure yet (`runs/18_window_paths.rst`).
   Placing f86d091 to the end of repair is the next step. On the first global route run 38's placement
   reads -872.2 ps on sw_clk and -216.9 ps on dev_clk, against run 23's -1,398.4 and -435.6 ps (run 41), so
   the route, not the placement, is where most of the setup miss now arises.
