@@ -15,7 +15,7 @@ final: $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/final.png
 limited = $(PYTHON) flow/run_limited.py $(BACKEND_MEMORY_GB) $(FLOW_BUILD)/logs/$(1).memory /usr/bin/time -v
 
 # clock trees and repair with propagated clocks, then the scan_clk tree and shift hold
-$(FLOW_HASH)/7_cts: $(FLOW_BUILD)/6_dpl.odb flow/cts.tcl flow/shift_mode.py flow/run_limited.py constraints/func.sdc constraints/shift.sdc $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/7_cts: $(FLOW_BUILD)/6_dpl.odb flow/cts.tcl flow/clock_tree.tcl flow/shift_mode.py flow/run_limited.py constraints/func.sdc constraints/shift.sdc $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_HASH)/7_cts
 	$(call run,7_cts,$(call limited,7_cts) $(OPENROAD) flow/cts.tcl)

@@ -203,225 +203,63 @@ close $controller_report
 detailed_placement -max_displacement $legal_reach
 check_placement
 
-# The tree builder would give the macros a tree of their own, clocked well ahead of the flops, so their clock
-# pins leave the nets here and join the register tree once it is built.
-set macro_clocks {}
-dict for {domain spec} $domains {
-    set root [root_net [lindex $spec 0]]
-    foreach iterm [$root getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend macro_clocks [list $domain $iterm]
-            $iterm disconnect
-        }
-    }
-}
-
-# link pin buffers
-# The port's driving cell is too weak for the 130 um to the controller, so a buffer of the tree's size stands
-# at each link clock pin.
+# clock pin buffers
+# The port's driving cell is too weak for the 130 um to the controller, so buffers of the tree's size stand at
+# each clock pin, one for each controller that the pin feeds, since the scan clock runs to all three.
 set root_buffer BUFx16f_ASAP7_75t_SL
-foreach port {sw_clk dev_clk} {
+foreach port {sw_clk dev_clk scan_clk} {
     set port_net [[$block findBTerm $port] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clkbuf_pin_$port]
-    set net [odb::dbNet_create $block ${port}_pin]
-    $net setSigType CLOCK
+    set groups [dict create]
     foreach iterm [$port_net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
+        set group [lindex [split [[$iterm getInst] getName] .] 0]
+        dict lappend groups [expr {[string match u_apb* $group] ? "apb" : $group}] $iterm
     }
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
     lassign [port_xy $port] x y
-    set master [$buffer getMaster]
-    $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
-        [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $buffer setPlacementStatus PLACED
+    dict for {group loads} $groups {
+        set name [expr {[dict size $groups] == 1 ? $port : "${port}_$group"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clkbuf_pin_$name]
+        set net [odb::dbNet_create $block ${name}_pin]
+        $net setSigType CLOCK
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+            [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setPlacementStatus PLACED
+    }
 }
 detailed_placement -max_displacement $legal_reach
 
-# tree
-read_sdc constraints/func.sdc
-set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-
-# The tree builder finds no physical cell for its dummy loads here (CTS-0118), so it balances without them.
-# Its latency balancing is off (-no_insertion_delay): it put 22 and 24 delay buffers into the link domains and,
-# with a buffer at the pin, a chain of them ahead of a whole register tree. The clock gates are placed in the
-# tree below instead. Clusters of up to 30 flops within 60 um made the latest sinks 15 to 18 ps earlier on the
-# placement estimate, but on run 15's routed database one such leaf behind the E2W queue's data gate spanned
-# 42 x 66 um with 313 um of wire and 74 fF, read a slew of 646 ps, and clocked its flops 795 ps late at FF, the
-# -465 ps hold miss of the sign-off timer. Clusters of up to 20 flops within 25 um keep each leaf's wire short;
-# on run 16's placement they gave the same placement-estimate slacks (run 22).
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 25 -no_insertion_delay -apply_ndr none -dont_use_dummy_load
-
-# The tree builder leaves the wire from each clock pin to its first buffer bare.
-repair_clock_nets
-
-# The tree builder also buffers each pin net beside the controller, two levels deep for three loads. Those
-# buffers go, so that the pin buffer drives the controller directly, which was 37 ps earlier.
-foreach port {sw_clk dev_clk} {
-    set buffers {}
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_*_${port}_pin* [$inst getName]]} {
-            lappend buffers $inst
-        }
-    }
-    foreach inst $buffers {
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach load [$output getITerms] {
-            if {[$load getInst] ne $inst} {
-                $load disconnect
-                $load connect $input
-            }
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-    }
-}
-
-# clock gates
-# The tree builder hangs each gate of a domain on a leaf net, which puts its flops as many levels late as its
-# own subtree is deep. Each gate moves up to the net whose depth makes the two equal, counting the gate as one
-# level, and stands beside the root buffer of its subtree, since its output is weak.
+# trees
+# The link domains get trees of the project's own, and the register domain, with its few hundred flops, the
+# tree builder's. The tree builder finds no physical cell for its dummy loads here (CTS-0118), so it balances
+# without them, and its latency balancing is off (-no_insertion_delay), since it put chains of delay buffers
+# ahead of whole register trees.
+source flow/clock_tree.tcl
+set tree_report [open $build_dir/reports/7_cts_trees.txt w]
+puts $tree_report [format "%-9s %7s %8s %6s %7s  %s" domain levels buffers gates sinks "other loads"]
 dict for {domain spec} $domains {
     if {$domain eq "register"} {
         continue
     }
-    set root [root_net [lindex $spec 0]]
-    set depths [dict create]
-    set gates {}
-    set leaf_depth 0
-    set pending [list [list $root 0]]
-    while {[llength $pending]} {
-        set pending [lassign $pending item]
-        lassign $item net depth
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[string match BUF* [$master getName]]} {
-                dict set depths $inst [expr {$depth + 1}]
-                lappend pending [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-            } elseif {[string match ICG* [$master getName]]} {
-                lappend gates $inst
-            } elseif {[$master isSequential]} {
-                set leaf_depth [expr {max($leaf_depth, $depth)}]
-            }
-        }
-    }
-    foreach gate $gates {
-        set gated_depth 0
-        set pending [list [list [[$gate findITerm GCLK] getNet] 0]]
-        while {[llength $pending]} {
-            set pending [lassign $pending item]
-            lassign $item net depth
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[string match BUF* [[$inst getMaster] getName]]} {
-                    lappend pending [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-                } else {
-                    set gated_depth [expr {max($gated_depth, $depth)}]
-                }
-            }
-        }
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                $gate setLocation {*}[[$iterm getInst] getLocation]
-            }
-        }
-        set target [expr {$leaf_depth - 1 - $gated_depth}]
-        set net $root
-        if {$target > 0} {
-            set nearest ""
-            dict for {buffer depth} $depths {
-                set gap [distance [$buffer getLocation] [$gate getLocation]]
-                if {$depth == $target && ($nearest eq "" || $gap < [lindex $nearest 0])} {
-                    set nearest [list $gap $buffer]
-                }
-            }
-            set net [[[lindex $nearest 1] findITerm Y] getNet]
-        }
-        set clock [$gate findITerm CLK]
-        $clock disconnect
-        $clock connect $net
-    }
+    lassign [build_link_tree $domain [root_net [lindex $spec 0]]] levels buffers gates sinks others
+    puts $tree_report [format "%-9s %7d %8d %6d %7d  %s" $domain $levels $buffers $gates $sinks [join $others]]
 }
+close $tree_report
+detailed_placement -max_displacement $legal_reach
 
-# Each macro clock pin gets a buffer of its own, fed from the net one level above the leaves and placed beside
-# the buffer on that level nearest the pin, so that its own level stands in for the leaf. The leaves beside the
-# macro columns sit on level nets of 80 to 135 um, and with the buffer on a leaf's input net the sw macro pins
-# came up to 402 ps, where most flops lay between 309 and 360 ps.
-proc upper_buffers {net} {
-    set uppers {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                continue
-            }
-            set output [[[$iterm getInst] findITerm Y] getNet]
-            set leaf 0
-            foreach load [$output getITerms] {
-                set master [[$load getInst] getMaster]
-                if {[$load isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-                    set leaf 1
-                }
-            }
-            if {!$leaf} {
-                lappend pending $output
-                continue
-            }
-            foreach driver [$net getITerms] {
-                set inst [$driver getInst]
-                if {[$driver isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] && $inst ni $uppers} {
-                    lappend uppers $inst
-                }
-            }
-        }
-    }
-    return $uppers
-}
-set macro_buffer [[ord::get_db] findMaster $root_buffer]
-set macro_report [open $build_dir/reports/7_cts_macro_clocks.txt w]
-set uppers [dict create]
-set count 0
-foreach entry $macro_clocks {
-    lassign $entry domain iterm
-    if {![dict exists $uppers $domain]} {
-        dict set uppers $domain [upper_buffers [root_net [lindex [dict get $domains $domain] 0]]]
-    }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set nearest ""
-    foreach buffer [dict get $uppers $domain] {
-        set gap [distance [$buffer getLocation] [list $pin_x $pin_y]]
-        if {$nearest eq "" || $gap < [lindex $nearest 0]} {
-            set nearest [list $gap $buffer]
-        }
-    }
-    if {$nearest eq ""} {
-        error "no buffer above the leaves of the $domain tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    lassign $nearest gap upper
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
-    set net [odb::dbNet_create $block clknet_macro_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$upper findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation {*}[$upper getLocation]
-    $buffer setPlacementStatus PLACED
-    incr count
-    puts $macro_report [format "%-8s %-60s %-40s %6.1f um" $domain [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
-        [$upper getName] [expr {$gap / double($dbu)}]]
-}
-close $macro_report
+read_sdc constraints/func.sdc
+set tree_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [[root_net [lindex [dict get $domains register] 0]] getName] -root_buf $root_buffer \
+    -buf_list $tree_buffers -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+    -no_insertion_delay -apply_ndr none -dont_use_dummy_load
+
+# The tree builder leaves the wire from each clock pin to its first buffer bare.
+repair_clock_nets
 detailed_placement -max_displacement $legal_reach
 
 # timing with the tree
