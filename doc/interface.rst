@@ -273,7 +273,8 @@ Unit u of a slot is bits 32u+31 to 32u, and a 64-bit head takes two units.
 Any head position of a format may be empty. A channel's order is the order of its heads within a slot (unit 0
 first), of the slots within a flit, and of the flits in sequence order. A line is sent as four DATA slots of
 its data channel, bytes 0 to 15 first. The block always sends the four slots of a line in adjacent general
-slots, directly after the slot that carries the line's head. A flit boundary and the flit's own header fields
+slots, directly after the slot that carries the line's head. When one slot carries several data heads, their
+lines follow it back to back in the order of the heads. A flit boundary and the flit's own header fields
 may fall between them. A receiver counts quarters per data channel, so it also accepts lines of the two data
 channels interleaved.
 
@@ -372,7 +373,7 @@ A flit is two beats of 34 bytes. Beat 0 holds bytes 0 to 33 and beat 1 bytes 34 
    * - 1:0
      - type: 0 control, 1 protocol, 2 and 3 illegal
    * - 8:2
-     - sequence number of a protocol flit
+     - sequence number of a protocol flit, zero in a control flit
    * - 15:9
      - ack
    * - 16
@@ -453,8 +454,9 @@ the last flit, so no credit waits longer than that.
 
 Link down. While ``*_link_up`` is low, the link layer pauses and keeps its sequence numbers, replay buffer,
 credits, queues and the unpacker's state. When the signal rises again, the receiver issues a replay request so
-that a flit lost around the drop is sent again, and the link resumes. A peer that has lost its own state is
-restarted by a reset of that link's domain.
+that a flit lost around the drop is sent again, and the link resumes. A flit cut by the drop is discarded by
+its receiver, which may count it as corrupt, and is recovered by the replay request that follows the rise. A
+peer that has lost its own state is restarted by a reset of that link's domain.
 
 Credits
 -------
@@ -474,9 +476,9 @@ transmitted protocol flit.
 
 The block keeps, for each channel, the balance of credits it has returned to a peer and not yet seen used. A
 flit that carries more heads or lines of a channel than that balance overruns the peer's credits. It is
-accepted for its sequence number, but none of its messages is kept, and the credit error counter of that link
-counts it. Separately, an entry is written only when it is free against the reader's last synchronized
-pointer, so a corrupt flit can never overwrite a stored entry.
+accepted for its sequence number, but none of its messages is kept and the balance is unchanged. The credit
+error counter of that link counts it. Separately, an entry is written only when it is free against the
+reader's last synchronized pointer, so a corrupt flit can never overwrite a stored entry.
 
 Ordering
 --------
@@ -490,7 +492,10 @@ header 0 head, so requests that arrive after such a reset wait only for the resp
 Reset of one domain
 -------------------
 
-Each of ``sw_rst_n``, ``dev_rst_n`` and ``apb_rst_n`` resets its own domain only. No port accepts a transfer
+Each of ``sw_rst_n``, ``dev_rst_n`` and ``apb_rst_n`` resets its own domain only. A reset takes effect at the
+second rising edge of its domain's clock after the pin falls, or the third if the fall lands in the
+synchronizer's setup window, for a pulse of any length. Until then the ports behave as before, and at power-up
+they are undefined. No port accepts a transfer
 while the logic behind it is in reset: received beats are ignored, ``*_tx_valid`` stays low, and
 ``apb_pready`` stays low while the register domain is in reset. After ``apb_rst_n`` rises, ``apb_pready``
 can first rise after the fourth rising edge of ``apb_clk``, so the first access that completes is one whose
@@ -503,8 +508,9 @@ discards the entries of both queues between them. It returns to its own peer the
 entries that its peer sent, and it keeps its own link running. Messages that its peer sends while the other
 domain is in reset are dropped and their credits returned at once. Every line whose head was discarded or
 dropped is dropped too, whenever it arrives, so later lines stay paired with their own heads. The domain in reset leaves reset only after the other
-side has finished this, and both sides then start from empty queues. The reset domain's link starts afresh:
-its sequence numbers start at zero and its first flits return the full capacity as credits.
+side has finished this, and both sides then start from empty queues. Messages already passed to the
+transmitter still leave, and can leave after the other domain has restarted. The reset domain's link starts
+afresh: its sequence numbers start at zero and its first flits return the full capacity as credits.
 
 A reset of the register domain returns every register to its reset value and does not disturb the links,
 except that the link logic sees the settings of ``CTRL`` and ``CRD_THRESHOLD`` return to their reset values.
@@ -550,6 +556,7 @@ set and reads zero. An access completes in its access phase, without wait states
      - read and write
      - 3h
      - bit 0 west enable, bit 1 east enable. A link that is not enabled sends nothing and ignores what it receives.
+       Setting a bit again resumes its link as a rise of its ``*_link_up`` does, with a replay request.
    * - 008h
      - STATUS
      - read
@@ -559,7 +566,8 @@ set and reads zero. An access completes in its access phase, without wait states
      - CRD_THRESHOLD
      - read and write
      - 0101h
-     - bits 7:0 west, bits 15:8 east: credits waiting in one field that start an empty protocol flit
+     - bits 7:0 west, bits 15:8 east: credits waiting in one field that start an empty protocol flit.
+       0 acts as 1.
    * - 010h
      - WEST_CRC_ERR
      - read, write clears
@@ -574,12 +582,12 @@ set and reads zero. An access completes in its access phase, without wait states
      - WEST_REPLAY
      - read, write clears
      - 0
-     - replays started by the west transmitter
+     - every replay request taken by the west transmitter, including one that finds nothing to resend
    * - 01Ch
      - EAST_REPLAY
      - read, write clears
      - 0
-     - replays started by the east transmitter
+     - every replay request taken by the east transmitter, including one that finds nothing to resend
    * - 020h
      - WEST_CRD_ERR
      - read, write clears
@@ -592,7 +600,8 @@ set and reads zero. An access completes in its access phase, without wait states
      - device flits that overran their credits
 
 The counters are 16 bits wide in bits 15:0 and stop at FFFFh. They count in their link clocks, and a read
-returns a copy that is refreshed continuously, at most about 200 ns old. A write clears a counter. When a clear
+returns a copy that is refreshed continuously, at most 200 ns old. A write clears a counter. A reset of the
+register domain also clears the counters in their link domains. When a clear
 and an event of that counter meet in one link clock cycle, the clear takes effect first and the event is
 counted, so the counter reads 1. An access to a counter whose link domain is in reset completes with
 ``apb_pslverr`` set.
