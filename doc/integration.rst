@@ -179,16 +179,20 @@ every mode and corner, with 80 ps of skew within a domain.
      - not yet measured
 
 In shift mode each controller passes ``scan_clk`` to its domain, and in capture mode it passes exactly two
-link clock pulses after its glitch-free switch has moved to the link clock. The top must hold ``sw_clk`` and
-``dev_clk`` low while the chains shift, and hold ``scan_clk`` low outside test.
+link clock pulses after its glitch-free switch has moved to the link clock. Each controller gives its domain
+back to ``scan_clk`` only on falling edges of its link clock, so after a capture each link clock must give at
+least two falling edges after ``scan_en`` rises. Each must then be held low while the chains shift. The top
+must hold ``scan_clk`` low outside test.
 
 Resets
 ------
 
-Each of ``sw_rst_n``, ``dev_rst_n`` and ``apb_rst_n`` is active low and resets its own domain only. Each is
-asserted asynchronously and released through the domain's synchronizer, so the top may drive it from any
-clock. The link-up levels ``host_link_up`` and ``dev_link_up`` enter through two-flop synchronizers on their
-link clock. A reset of one domain is seen at the ports as follows.
+Each of ``sw_rst_n``, ``dev_rst_n`` and ``apb_rst_n`` is active low and resets its own domain only. Each
+passes through the domain's synchronizer, so the top may drive it from any clock. A reset takes effect at the
+second rising edge of the domain's clock after the pin falls, or the third if the fall lands in the
+synchronizer's setup window, for a pulse of any length. Until then the ports behave as before, and at power-up
+they are undefined. The link-up levels ``host_link_up`` and ``dev_link_up`` enter through two-flop
+synchronizers on their link clock. A reset of one domain is seen at the ports as follows.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +377,7 @@ The longest chain takes 2,532 shift cycles.
    * - shift
      - 1
      - 1
-     - ``scan_clk`` on every chain, link clocks held low
+     - ``scan_clk`` on every chain, link clocks held low once each has given two falling edges
    * - capture
      - 1
      - 0
@@ -394,7 +398,7 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``. Its pins are the M9 straps, 1.6 um wide at a 21.6 um pitch for
 each net, running north to south over the core. ``VSS`` straps start at x 7.840 um and ``VDD`` straps at x
 18.640 um. Each runs from y 2.151 to 237.609 um, except those east of x 268.110 um, which start at y 81.460
-um above the keep-out. Below M9 the grid has M8 straps at the same pitch, M7 straps at 21.6 um, M5 and M6
+um above the keep-out. Below M9 the grid has M8 straps at the same pitch, M7 straps at 10.8 um, M5 and M6
 straps at 5.4 um and M1 and M2 rails on the rows. No strap enters the keep-out, and the macros' M4 supply pins
 meet the M5 straps.
 
