@@ -150,7 +150,10 @@ Write rate
 The west writes at most two header entries (one to each bank) and one data row a cycle. A 256-byte flit has 14
 general slots of four 32-bit units, so it completes at most 14 full entries in the 16 bank writes of its 8
 cycles, and at most 7 data rows. The east side reads two entries and one row a cycle, and a 68-byte flit
-has three general slots (12 units), so it needs at most 3 entries and 2 rows in its 2 cycles.
+has three general slots (12 units), so it needs at most 3 entries and 2 rows in its 2 cycles. Each packer
+must keep its transmitter at the full flit rate, 8.0 sw_clk cycles a flit on the west and 2.0 dev_clk cycles
+on the east, counted as the cycles between the first beats of successive flits that carry messages, while a
+message waits to be sent and tx_ready stays high.
 
 Heads are gathered by channel into entries. A full entry is queued for writing at once. A partial entry is
 written at the end of a flit only when the write skid is empty, so that every flit can commit what it carried
@@ -345,8 +348,9 @@ the idle count, against full-width counts, and find none ahead of an earlier res
 Latency
 -------
 
-The W2E latency is counted from the last beat of a 256-byte flit at the west pins to the first beat of the
-first 68-byte flit that carries its first message, with empty queues and credits in hand. Its limit is
+The W2E latency is counted from the sw_clk edge that takes the last beat of a 256-byte flit at the west pins
+to the dev_clk edge that presents the first beat of the first 68-byte flit that carries its first message,
+with empty queues and credits in hand. Its limit is
 6 sw_clk plus 10 dev_clk cycles, 15.33 ns.
 
 .. list-table::
@@ -556,8 +560,30 @@ synthesized cells fill them to about 54%. On the spine, repair and the endpoint 
 cells by about 14% (about 29,600 um2 after synthesis to 33,588 um2 in run 47, whose design area of
 43,629 um2 includes the 10,041 um2 of macros), which here gives about 61% before clock and hold buffers. The
 budget for growth in repair is 25%, about 68%. Placement density is measured by region after repair and after the tree. If repair
-grows the cells by more than the budget, the boundary between the halves may move to balance them, and
-``PACK_HEADS`` can come down from 6 toward 4, which the requirements accept.
+grows the cells by more than the budget, the boundary between the halves may move to balance them.
+``PACK_HEADS`` can come down from 6 only at a cost in flit rate. The table gives the workload run over seeds 1
+to 500, as ``make seed-sweep`` runs it, on copies of the RTL with ``PACK_HEADS`` changed. Every setting gives
+8.000 and 2.000 on the bench's own seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PACK_HEADS``
+     - sw_clk cycles a west flit, worst (mean)
+     - dev_clk cycles an east flit, worst (mean)
+     - seeds that miss 8.0 or 2.0
+   * - 4
+     - 8.667 (8.105)
+     - 2.125 (2.007)
+     - 328
+   * - 5
+     - 8.417 (8.033)
+     - 2.100 (2.001)
+     - 113
+   * - 6
+     - 8.250 (8.003)
+     - 2.050 (2.000)
+     - 14
 
 Power grid
 ----------
