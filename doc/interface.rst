@@ -556,7 +556,8 @@ set and reads zero. An access completes in its access phase, without wait states
      - read and write
      - 3h
      - bit 0 west enable, bit 1 east enable. A link that is not enabled sends nothing and ignores what it receives.
-       Setting a bit again resumes its link as a rise of its ``*_link_up`` does, with a replay request.
+       Setting a bit again resumes its link as a rise of its ``*_link_up`` does, with a replay request. A flit
+       cut by a change of its bit is discarded and may be counted as corrupt.
    * - 008h
      - STATUS
      - read
@@ -601,7 +602,9 @@ set and reads zero. An access completes in its access phase, without wait states
 
 The counters are 16 bits wide in bits 15:0 and stop at FFFFh. They count in their link clocks, and a read
 returns a copy that is refreshed continuously, at most 200 ns old. A write clears a counter. A reset of the
-register domain also clears the counters in their link domains. When a clear
+register domain also clears the counters in their link domains. Events from its assertion until the fifth
+rising edge of ``apb_clk`` after its release, or the sixth after a pulse that holds over no rising edge, are not
+counted, nor possibly those of the next three link clock cycles. When a clear
 and an event of that counter meet in one link clock cycle, the clear takes effect first and the event is
 counted, so the counter reads 1. An access to a counter whose link domain is in reset completes with
 ``apb_pslverr`` set.
