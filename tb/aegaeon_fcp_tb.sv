@@ -721,8 +721,74 @@ module aegaeon_fcp_tb;
     clear_counters();
   endtask
 
-  task automatic test_credits();
+  // Heads one at a time from one peer, while the block has nothing of its own for that peer, so the block
+  // answers each of its flits with a control flit. Every credit must come back within the ack timer of the
+  // last flit the block sent on that link before the credit was freed.
+  // An entry is freed when the block reads it for the other link, and the free reaches the transmitter through
+  // a pointer synchronizer up to about 6 cycles after the first beat of the flit that delivers it. The free is
+  // therefore placed 8 cycles after that first beat, which can only lengthen the wait allowed.
+  localparam int FREE_LAG = 8;
+
+  task automatic credit_wait_round(input link_agent sender, input link_agent far, input int threshold,
+                                   input int spacings [$], inout int worst);
+    string name = $sformatf("credit_wait_%s", sender.name);
+    int round_worst = 0;
+    int credits = 0;
     realtime limit;
+    bit error;
+    settle(4000.0, "settle_credit_wait");
+    apb_write(REG_CRD_THRESHOLD, {16'h0, 8'(threshold), 8'(threshold)}, 4'hF, error);
+    #200;
+    sender.clear_wait_log();
+    far.clear_wait_log();
+    sender.wait_log_on = 1;
+    far.wait_log_on = 1;
+    limit = $realtime + 2 * ACK_TIMER * sender.period_ns;
+    while (sender.block_flit_times.size() == 0 && $realtime < limit) #1;
+
+    sender.flit_heads_max = 1;
+    foreach (spacings[i]) begin
+      edge_of(sender);
+      sender.enqueue(random_below(5), 1);
+      #(spacings[i] * sender.period_ns);
+    end
+    settle(6000.0, "settle_credit_wait");
+    sender.wait_log_on = 0;
+    far.wait_log_on = 0;
+    sender.flit_heads_max = 0;
+
+    // credits of one field come back in the order their entries were freed
+    for (int f = 0; f < FIELDS; f++) begin
+      int flit = 0;
+      check(name, sender.return_times[f].size() == far.delivery_times[f].size(),
+            $sformatf("%s threshold %0d: %0d credits of field %0d returned for %0d delivered", sender.name,
+                      threshold, sender.return_times[f].size(), f, far.delivery_times[f].size()));
+      foreach (sender.return_times[f][k]) begin
+        realtime freed;
+        int waited;
+        if (k >= far.delivery_times[f].size()) break;
+        freed = far.delivery_times[f][k] + FREE_LAG * sender.period_ns;
+        while (flit + 1 < sender.block_flit_times.size() && sender.block_flit_times[flit + 1] <= freed) flit++;
+        waited = int'((sender.return_times[f][k] - sender.block_flit_times[flit]) / sender.period_ns);
+        check(name, waited <= ACK_TIMER,
+              $sformatf("%s threshold %0d: credit %0d of field %0d came back %0d cycles after the last flit before its free",
+                        sender.name, threshold, k, f, waited));
+        if (waited > round_worst) round_worst = waited;
+        credits++;
+      end
+    end
+    $display("%t %s threshold %0d: %0d credits, the longest back %0d cycles after the last flit before its free",
+             $realtime, sender.name, threshold, credits, round_worst);
+    if (round_worst > worst) worst = round_worst;
+  endtask
+
+  task automatic test_credits();
+    int thresholds [4] = '{2, 4, 12, 255};
+    int worst [2] = '{0, 0};
+    realtime limit;
+    bit error;
+    require("credit_wait_east");
+    require("credit_wait_west");
     bring_up();
 
     // densest legal flits of every format at line rate, both ways
@@ -831,6 +897,28 @@ module aegaeon_fcp_tb;
 
     check_counters(1, 1);
     clear_counters();
+
+    // credits freed one at a time while the block answers every flit with a control flit
+    foreach (thresholds[t]) begin
+      int spacings [$];
+      for (int i = 0; i < 40; i++) spacings.push_back(16 + random_below(135));
+      credit_wait_round(device, host, thresholds[t], spacings, worst[EAST]);
+      credit_wait_round(host, device, thresholds[t], spacings, worst[WEST]);
+    end
+
+    // pairs of heads at every spacing around the ack timer, so that one pair has the answer to its second
+    // head due in each of the last cycles before the credit of its first
+    begin
+      int spacings [$];
+      for (int spacing = 48; spacing <= 68; spacing++) begin
+        spacings.push_back(spacing);
+        spacings.push_back(300);
+      end
+      credit_wait_round(device, host, 255, spacings, worst[EAST]);
+      credit_wait_round(host, device, 255, spacings, worst[WEST]);
+    end
+    apb_write(REG_CRD_THRESHOLD, 32'h0000_0101, 4'hF, error);
+    $display("credit wait, longest: east %0d dev_clk cycles, west %0d sw_clk cycles", worst[EAST], worst[WEST]);
   endtask
 
   // a reset of one link domain alone, in mid-traffic with full queues

@@ -158,6 +158,13 @@ package link_agent_pkg;
     realtime garbage_times [$];
     longint last_rewind_cycle;
 
+    // first beats of the flits from the block, of each credit it returned, and of the flit that delivered
+    // each head or line, for the credit wait checks
+    bit wait_log_on;
+    realtime block_flit_times [$];
+    realtime return_times [8][$];
+    realtime delivery_times [8][$];
+
     // acks delivered to the block, and flits accepted from it, for the replay checks
     longint ack_cycles [$];
     int ack_values [$];
@@ -289,6 +296,14 @@ package link_agent_pkg;
     function void give_back(input int field, input int count);
       if (withhold[field]) return_withheld[field] += count;
       else return_pending[field] += count;
+    endfunction
+
+    function void clear_wait_log();
+      block_flit_times.delete();
+      for (int i = 0; i < FIELDS; i++) begin
+        return_times[i].delete();
+        delivery_times[i].delete();
+      end
     endfunction
 
     function void withhold_all();
@@ -670,6 +685,7 @@ package link_agent_pkg;
     function void take_credits(input flit_t flit);
       bit any = 0;
       for (int i = 0; i < FIELDS; i++) begin
+        if (wait_log_on) repeat (flit.credit[i]) return_times[i].push_back(rx_sof_time);
         credit_in_hand[i] += flit.credit[i];
         returned_total[i] += flit.credit[i];
         if (flit.credit[i] != 0) any = 1;
@@ -682,6 +698,7 @@ package link_agent_pkg;
 
     function void count_received(input int field);
       received_total[field] += 1;
+      if (wait_log_on) delivery_times[field].push_back(rx_sof_time);
       check($sformatf("credit_overrun_%s", name), received_total[field] <= granted_total[field],
             $sformatf("%s: block sent %0d on field %0d with only %0d credits granted", name,
                       received_total[field], field, granted_total[field]));
@@ -824,6 +841,7 @@ package link_agent_pkg;
       flit_t flit = decode(side, rx_bits, crc_ok, id_ok, reserved_ok);
       string tag = $sformatf("%s flit kind %0d seq %0d", name, flit.kind, flit.seq);
 
+      if (wait_log_on) block_flit_times.push_back(rx_sof_time);
       check($sformatf("link_crc_%s", name), crc_ok && id_ok, $sformatf("%s: bad crc or id from the block", tag));
       check($sformatf("flit_format_%s", name), flit.kind < 2 && reserved_ok,
             $sformatf("%s: illegal type or nonzero reserved field", tag));
