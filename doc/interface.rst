@@ -449,7 +449,9 @@ nak state or the replay toggle has changed since the last flit sent, or if 64 cy
 flit. A control flit carries zero in its credit fields, because it is never replayed and credits in it would
 be lost with it. When credits are waiting to be returned and nothing else is waiting, a protocol flit with every slot empty
 is sent to carry them, as soon as some field reaches the threshold in ``CRD_THRESHOLD`` or 64 cycles after
-the last flit, so no credit waits longer than that.
+the first beat of the last flit sent before the oldest of them was freed. Control flits sent in the meantime
+do not delay it, and a control flit that would still be going out at that time is replaced by the empty
+flit, which carries the same ack, nak and replay toggle.
 
 Link down. While ``*_link_up`` is low, the link layer pauses and keeps its sequence numbers, replay buffer,
 credits, queues and the unpacker's state. When the signal rises again, the receiver issues a replay request so

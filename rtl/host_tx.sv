@@ -307,7 +307,7 @@ module host_tx
   logic [6:0][7:0] taken;
   logic [6:0][7:0] held_sum;
   logic [6:0] sum_over;
-  logic [6:0] sum_some;
+  logic credit_waiting;
   logic credit_ready;
 
   assign threshold = crd_threshold == 8'd0 ? 8'd1 : crd_threshold;
@@ -319,24 +319,56 @@ module host_tx
     assign total = {1'b0, held[c]} + {1'b0, taken[c]};
     assign held_sum[c] = total[8] ? 8'hff : total[7:0];
     assign sum_over[c] = held_sum[c] >= threshold;
-    assign sum_some[c] = held_sum[c] != 8'd0;
   end
 
-  // a field at the threshold sends at once, and anything held goes with the
-  // ack timer
+  assign credit_waiting = |held | |taken;
+
+  // credit wait
+  // The count starts at the last flit before the oldest held credit came in,
+  // and once credits are held only a flit that carries them restarts it, so
+  // control flits sent meanwhile never hold a credit back. At WAIT_DUE an
+  // empty flit starts 64 cycles after that flit.
+  localparam logic [5:0] WAIT_DUE = 6'(ACK_TIMER - 2);
+
+  // a control flit started from WAIT_NEAR would still be going out then
+  localparam logic [5:0] WAIT_NEAR = WAIT_DUE - 6'd7;
+
+  logic [5:0] wait_count;
+  logic credit_near;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_count <= 6'd0;
+    end else if (send_credit | (header_now & !credit_waiting)) begin
+      wait_count <= 6'd0;
+    end else if (wait_count != WAIT_DUE) begin
+      wait_count <= wait_count + 6'd1;
+    end
+  end
+
+  // a field at the threshold sends at once, and anything held goes when its
+  // wait is due
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_take <= 1'b0;
       held <= '0;
       credit_ready <= 1'b0;
+      credit_near <= 1'b0;
     end else begin
       credit_take <= |crd_ret;
       held <= send_credit ? taken : held_sum;
-      credit_ready <= !send_credit & (|sum_over | (|sum_some & idle_count == IDLE_MAX));
+      credit_ready <= !send_credit & (|sum_over | (credit_waiting & wait_count == WAIT_DUE));
+      credit_near <= credit_waiting & wait_count >= WAIT_NEAR;
     end
   end
 
   assign crd_take = credit_take;
+
+  // an empty flit, which carries the same ack, goes in place of a control
+  // flit that would delay it
+  logic empty_due;
+
+  assign empty_due = credit_ready | (credit_near & control_due);
 
   // issue
   // every beat reserves its place in the output buffer when it is issued, so
@@ -372,8 +404,8 @@ module host_tx
 
   assign start_replay = can_go & at_boundary & replay_active & !store_busy & !replay_passed;
   assign start_new = can_go & at_boundary & quiet & window_open & send_full;
-  assign start_empty = can_go & at_boundary & quiet & window_open & !send_full & stream_idle & credit_ready;
-  assign start_control = can_go & at_boundary & quiet & !(window_open & (send_full | !stream_idle | credit_ready))
+  assign start_empty = can_go & at_boundary & quiet & window_open & !send_full & stream_idle & empty_due;
+  assign start_control = can_go & at_boundary & quiet & !(window_open & (send_full | !stream_idle | empty_due))
                        & control_due;
   assign next_replay = can_go & flit_busy & flit_source == SOURCE_REPLAY & !store_busy;
   assign next_direct = can_go & flit_busy & flit_source != SOURCE_REPLAY;
