@@ -922,6 +922,8 @@ module aegaeon_fcp_tb;
     expect_register("status_after_reset", REG_STATUS, 32'h0000_0005, 32'h0000_003F);
     overlapping_resets(victim, survivor);
     reset_with_single_entries(victim, survivor);
+    first_flit_after_reset(victim, survivor);
+    reset_other_down(victim, survivor);
   endtask
 
   task automatic set_reset(input link_agent agent, input bit level);
@@ -1004,6 +1006,131 @@ module aegaeon_fcp_tb;
     while (!victim.alive && $realtime < limit) #10;
     check("link_restart", victim.alive, $sformatf("%s link did not restart within 4 us", victim.name));
     settle(8000.0, "settle_reset");
+  endtask
+
+  function automatic int heads_towards(input link_agent agent);
+    int count = 0;
+    for (int c = 0; c < 5; c++) count += received_heads[agent.in_direction][c];
+    return count;
+  endfunction
+
+  // The peer restarts with its link domain and sends its one flit, which carries its whole grant, in the
+  // first cycle after the release. The block must take that flit or have it replayed, or its messages
+  // towards that peer never get credits.
+  task automatic first_flit_after_reset(input link_agent victim, input link_agent survivor);
+    realtime limit;
+    int heads_before;
+    settle(8000.0, "settle_reset");
+    for (int i = 0; i < FIELDS; i++) victim.peer_capacity[i] = block_capacity(i);
+    set_reset(victim, 0);
+    victim.enter_hold();
+    #(100 + random_below(500));
+    edge_of(victim);
+    victim.release_request = 1;
+    victim.release_probe = 1;
+    victim.release_grant = 1;
+    if (victim.side == WEST) @(posedge sw_clk);
+    else @(posedge dev_clk);
+    set_reset(victim, 1);
+
+    // one message of each header channel towards the restarted peer, once the reset side runs again
+    limit = $realtime + 3000.0;
+    while (!victim.alive && $realtime < limit) #10;
+    check("link_restart", victim.alive, $sformatf("%s link did not restart within 3 us", victim.name));
+    #100;
+    edge_of(survivor);
+    heads_before = heads_towards(victim);
+    for (int c = 0; c < 5; c++) survivor.enqueue(c, 1);
+    limit = $realtime + 4000.0;
+    while ((victim.replay_buffer.size() > 0 || heads_towards(victim) - heads_before < 5) && $realtime < limit) #10;
+    check($sformatf("first_flit_%s", victim.name),
+          victim.replay_buffer.size() == 0 && heads_towards(victim) - heads_before == 5,
+          $sformatf("%s: seq 0 sent in the first cycle after reset %s, %0d of 5 messages delivered within 4 us",
+                    victim.name, victim.replay_buffer.size() == 0 ? "acknowledged" : "never acknowledged",
+                    heads_towards(victim) - heads_before));
+    victim.release_grant = 0;
+  endtask
+
+  function automatic bit granted_capacity(input link_agent agent, input longint start [FIELDS]);
+    for (int i = 0; i < FIELDS; i++) if (agent.returned_total[i] - start[i] < block_capacity(i)) return 0;
+    return 1;
+  endfunction
+
+  // A reset of one link domain while the other link is down for 10 us, with messages on their way to the
+  // link that went down. The reset side must restart and take messages while the other link is still down,
+  // and every message must arrive once and in order after the link returns.
+  task automatic reset_other_down(input link_agent victim, input link_agent survivor);
+    realtime limit;
+    int down_cycles = int'(10000.0 / survivor.period_ns);
+    longint returned_before [FIELDS];
+    settle(8000.0, "settle_reset");
+
+    // about 0.375 messages a cycle each way, two thirds of them with lines, and a backlog at each peer
+    // that fits in the queue
+    for (int c = 0; c < 5; c++) begin
+      host.channel_weight[c] = c == 0 || c == 2 || c == 4;
+      device.channel_weight[c] = c == 0 || c == 2 || c == 4;
+    end
+    host.generate_depth = 6;
+    device.generate_depth = 6;
+    traffic(90);
+    #800;
+    survivor.link_down_request = down_cycles;
+    limit = $realtime + 1000.0;
+    while (survivor.link_up && $realtime < limit) #1;
+    check("case_formed", !survivor.link_up && score_outstanding(survivor.in_direction) > 0,
+          $sformatf("%s link_up %0d with %0d messages on their way to it", survivor.name, survivor.link_up,
+                    score_outstanding(survivor.in_direction)));
+
+    score_mark_optional();
+    optional_window[W2E] = 1;
+    optional_window[E2W] = 1;
+    #(random_below(50));
+    set_reset(victim, 0);
+    victim.enter_hold();
+    #300;
+    victim.generate_on = 0;
+    edge_of(victim);
+    victim.release_request = 1;
+    victim.release_probe = 0;
+    if (victim.side == WEST) @(posedge sw_clk);
+    else @(posedge dev_clk);
+    set_reset(victim, 1);
+    optional_window[victim.out_direction] = 0;
+
+    // the reset side restarts and returns the full capacity while the other link is down
+    foreach (returned_before[i]) returned_before[i] = victim.returned_total[i];
+    limit = $realtime + 3000.0;
+    while (!(victim.alive && granted_capacity(victim, returned_before)) && $realtime < limit) #10;
+    check($sformatf("restart_other_down_%s", victim.name),
+          victim.alive && granted_capacity(victim, returned_before) && !survivor.link_up,
+          $sformatf("%s link %s within 3 us of its reset, credits in hand%s, %s link_up %0d", victim.name,
+                    victim.alive ? "restarted" : "not restarted", victim.credit_text(), survivor.name,
+                    survivor.link_up));
+    if (victim.alive) optional_window[survivor.out_direction] = 0;
+
+    // and takes new messages, which wait in the queue for the other link
+    edge_of(victim);
+    for (int c = 0; c < 5; c++) victim.enqueue(c, 3);
+    limit = $realtime + 2000.0;
+    while ((victim.pending_messages() > 0 || victim.replay_buffer.size() > 0) && $realtime < limit) #10;
+    check($sformatf("taken_other_down_%s", victim.name),
+          victim.pending_messages() == 0 && victim.replay_buffer.size() == 0 && !survivor.link_up,
+          $sformatf("%s: %0d messages waiting and %0d flits not acknowledged, %s link_up %0d", victim.name,
+                    victim.pending_messages(), victim.replay_buffer.size(), survivor.name, survivor.link_up));
+
+    limit = $realtime + down_cycles * survivor.period_ns + 2000.0;
+    while ((!survivor.link_up || survivor.resume_wait > 0) && $realtime < limit) #10;
+    limit = $realtime + 4000.0;
+    while (!victim.alive && $realtime < limit) #10;
+    optional_window[survivor.out_direction] = 0;
+    traffic(90);
+    #500;
+    quiet_traffic();
+    settle(8000.0, "settle_reset");
+
+    // the credits spent on what waited for the link are not lost
+    block_credit_exact(survivor, victim);
   endtask
 
   task automatic threshold_gap(input link_agent agent, input int threshold, output longint gap);

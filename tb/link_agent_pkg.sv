@@ -66,6 +66,7 @@ package link_agent_pkg;
     longint down_check_until;
     bit release_request;
     bit release_probe;
+    bit release_grant;
     int link_down_request;
 
     // pins
@@ -103,6 +104,7 @@ package link_agent_pkg;
     int link_down_count;
     int resume_wait;
     bit probe_pending;
+    bit grant_early;
 
     // messages waiting to be packed, and lines owed after their heads
     message_t send_queue [8][$];
@@ -210,6 +212,7 @@ package link_agent_pkg;
     // link restart after a reset of the block's domain on this link
     function void restart();
       alive = 0;
+      grant_early = 0;
       next_seq = 0;
       replay_buffer.delete();
       replay_index = -1;
@@ -582,11 +585,17 @@ package link_agent_pkg;
       flit_t flit;
       if (hold || !link_up || link_down_count > 0 || resume_wait > 0) return;
       if (probe_pending) begin
-        // protocol flit with no messages in the first cycle after reset
+        // protocol flit with no messages in the first cycle after reset, carrying the whole grant if asked
         probe_pending = 0;
         flit = '0;
         flit.kind = KIND_PROTOCOL;
         flit.seq = 7'(next_seq);
+        if (grant_early) begin
+          for (int i = 0; i < FIELDS; i++) begin
+            flit.credit[i] = 8'(peer_capacity[i]);
+            granted_total[i] += peer_capacity[i];
+          end
+        end
         next_seq = (next_seq + 1) % seq_modulus;
         replay_buffer.push_back(flit);
         protocol_sent++;
@@ -851,7 +860,7 @@ package link_agent_pkg;
 
       if (!alive) begin
         alive = 1;
-        for (int i = 0; i < FIELDS; i++) give_back(i, peer_capacity[i]);
+        if (!grant_early) for (int i = 0; i < FIELDS; i++) give_back(i, peer_capacity[i]);
       end
       if (flit.credit != '0) credit_gap = cycle - last_rx_flit_cycle;
       last_rx_flit_cycle = cycle;
@@ -974,6 +983,7 @@ package link_agent_pkg;
         restart();
         hold = 0;
         probe_pending = release_probe;
+        grant_early = release_probe && release_grant;
       end
 
       if (recv_valid && recv_sof && !offer_seen) begin
