@@ -504,7 +504,10 @@ entries that its peer sent, and it keeps its own link running. Messages that its
 domain is in reset are dropped and their credits returned at once. Every line whose head was discarded or
 dropped is dropped too, whenever it arrives, so later lines stay paired with their own heads. The domain in reset leaves reset only after the other
 side has finished this, and both sides then start from empty queues. The reset domain's link starts afresh:
-its sequence numbers start at zero and its first flits return the full capacity as credits.
+its sequence numbers start at zero and its first flits return the full capacity as credits. Received beats
+are ignored until its link logic leaves reset, which waits for the other side and so takes no fixed number
+of cycles. The receiver then issues a replay request, as after a rise of ``*_link_up``, so a flit that the
+peer sent earlier is sent again.
 
 A reset of the register domain returns every register to its reset value and does not disturb the links,
 except that the link logic sees the settings of ``CTRL`` and ``CRD_THRESHOLD`` return to their reset values.

@@ -238,11 +238,12 @@ module host_rx
   logic toggle;
   logic [7:0] since_request;
   logic active_last;
-  logic up_once;
   logic resume;
   logic request;
 
-  assign resume = active & !active_last & up_once;
+  // Leaving reset counts as a resume, because beats that came while the
+  // link logic was held in reset were dropped without a request.
+  assign resume = active & !active_last;
   assign request = (flit_done & flit_bad & (!retry | since_request >= 8'(RETRY_HOLDOFF)))
                  | (out_of_order & !retry)
                  | (retry & since_request == 8'(SINCE_MAX) & !accept_protocol)
@@ -251,10 +252,8 @@ module host_rx
   always_ff @(posedge clk) begin
     if (rst) begin
       active_last <= 1'b0;
-      up_once <= 1'b0;
     end else begin
       active_last <= active;
-      up_once <= up_once | active;
     end
   end
 
