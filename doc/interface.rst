@@ -497,10 +497,12 @@ can first rise after the fourth rising edge of ``apb_clk``, so the first access 
 access phase includes the fifth edge. A rise of ``apb_rst_n`` within the synchronizer's setup window can add
 one edge.
 
-When one link domain is reset while the other stays up, the side that stays up finishes the flit it is
-sending and any line whose head it has sent, then stops reading the queue written by the domain in reset and
-discards the entries of both queues between them. It returns to its own peer the credits of the discarded
-entries that its peer sent, and it keeps its own link running. Messages that its peer sends while the other
+When one link domain is reset while the other stays up, the side that stays up reads the rest of every line
+whose head it has passed to its transmitter out of the queue written by the domain in reset, then stops
+reading that queue and discards the entries of both queues between them. What it has passed to its
+transmitter still leaves on its own link, in order. If that link is down, those messages wait for it, and
+the domain in reset restarts without waiting for them. It returns to its own peer the credits of the
+discarded entries that its peer sent, and it keeps its own link running. Messages that its peer sends while the other
 domain is in reset are dropped and their credits returned at once. Every line whose head was discarded or
 dropped is dropped too, whenever it arrives, so later lines stay paired with their own heads. The domain in reset leaves reset only after the other
 side has finished this, and both sides then start from empty queues. The reset domain's link starts afresh:

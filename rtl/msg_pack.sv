@@ -91,6 +91,7 @@ module msg_pack
 
   logic row_release;
   logic owing;
+  logic [3:0] owed_end;
   logic [ROWS-1:0][255:0] row_data;
   logic [ROWS-1:0] row_upper;
   logic [2:0] rows_ready;
@@ -107,6 +108,7 @@ module msg_pack
     .ptr_clear(ptr_clear),
     .drain(drain),
     .owing(owing),
+    .owed_end(owed_end),
     .claim_valid(claim_valid),
     .claim_upper(claim_upper),
     .claim_lines(claim_lines),
@@ -131,14 +133,12 @@ module msg_pack
   logic [1:0][3:0] sel_mask;
   logic [1:0][2:0] sel_quarter;
   logic [1:0][7:0] sel_row;
-  logic choose_idle;
 
   msg_pack_choose #(
     .ENTRIES(ENTRIES)
   ) choose (
     .clk(clk),
     .rst(rst),
-    .ptr_clear(ptr_clear),
     .drain(drain),
     .win_valid(win_valid),
     .win_channel(win_channel),
@@ -164,10 +164,8 @@ module msg_pack
     .sent(sent),
     .row_release(row_release),
     .owing(owing),
-    .idle(choose_idle)
+    .owed_end(owed_end)
   );
-
-  logic slots_empty;
 
   msg_pack_slots #(
     .ENTRIES(ENTRIES),
@@ -176,7 +174,6 @@ module msg_pack
   ) slots (
     .clk(clk),
     .rst(rst),
-    .ptr_clear(ptr_clear),
     .kind_next(kind_next),
     .sel_kind(sel_kind),
     .sel_format(sel_format),
@@ -191,16 +188,18 @@ module msg_pack
     .tx_slot_format(tx_slot_format),
     .tx_slot_data(tx_slot_data),
     .tx_slot_take(tx_slot_take),
-    .lanes(lanes),
-    .empty(slots_empty)
+    .lanes(lanes)
   );
 
-  // Every slot already chosen is sent, so the credits spent on it are never lost.
+  // Every row of a line is read before its head is chosen and a drain
+  // chooses no head, so nothing more is needed from the queue once the reads
+  // in flight are in. Chosen slots and the rest of their lines stay and leave
+  // when the link takes them, so a link that is down holds up no reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       drained <= 1'b0;
     end else begin
-      drained <= drain & choose_idle & slots_empty & !window_busy & !rows_busy;
+      drained <= drain & !window_busy & !rows_busy;
     end
   end
 

@@ -5,7 +5,6 @@ module msg_pack_choose
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
-  input  logic                                  ptr_clear,
   input  logic                                  drain,
   input  logic [ENTRIES-1:0]                    win_valid,
   input  logic [ENTRIES-1:0][4:0]               win_channel,
@@ -31,7 +30,7 @@ module msg_pack_choose
   output logic [4:0][3:0]                       sent,
   output logic                                  row_release,
   output logic                                  owing,
-  output logic                                  idle
+  output logic [3:0]                            owed_end
 );
 
   localparam logic [1:0] KIND_NONE = 2'd0;
@@ -78,7 +77,7 @@ module msg_pack_choose
   assign issued_spare = {rows_issued_next, 1'b0} - quarter - owed;
 
   always_ff @(posedge clk) begin
-    if (rst | ptr_clear) begin
+    if (rst) begin
       ready_one <= 1'b0;
       issued_one <= 1'b0;
       issued_late <= 1'b0;
@@ -239,7 +238,7 @@ module msg_pack_choose
 
   always_comb begin
     kind = '0;
-    if (lanes != 2'd0 && !rst && !ptr_clear) begin
+    if (lanes != 2'd0 && !rst) begin
       if (owed_none) begin
         kind[0] = any_first ? KIND_HEAD : KIND_NONE;
       end else begin
@@ -326,8 +325,10 @@ module msg_pack_choose
     end
   end
 
+  // The owed quarters outlast a pointer clear, because the rows of a line
+  // whose head is out stay for the link.
   always_ff @(posedge clk) begin
-    if (rst | ptr_clear) begin
+    if (rst) begin
       sel_kind <= '0;
       owed <= 4'd0;
       quarter <= 4'd0;
@@ -354,6 +355,6 @@ module msg_pack_choose
 
   assign row_release = sel_kind[0] == KIND_DATA & sel_quarter[0][0] | sel_kind[1] == KIND_DATA & sel_quarter[1][0];
   assign owing = owed != 4'd0;
-  assign idle = owed == 4'd0 & sel_kind == '0;
+  assign owed_end = quarter + owed;
 
 endmodule

@@ -7,6 +7,7 @@ module msg_pack_rows #(
   input  logic                   ptr_clear,
   input  logic                   drain,
   input  logic                   owing,
+  input  logic [3:0]             owed_end,
   input  logic                   claim_valid,
   input  logic                   claim_upper,
   input  logic [3:0]             claim_lines,
@@ -124,14 +125,21 @@ module msg_pack_rows #(
     end
   end
 
+  // The rows of the lines whose heads are out end where the owed quarters
+  // end. A pointer clear keeps them for the link and drops the rows read
+  // beyond them, whose heads the drain discards.
+  logic [2:0] rows_owed;
+
+  assign rows_owed = owed_end[3:1];
+
   always_ff @(posedge clk) begin
-    if (rst | ptr_clear) begin
+    if (rst) begin
       rows_issued <= 3'd0;
       rows_arrived <= 3'd0;
       rows_freed <= 3'd0;
     end else begin
-      rows_issued <= rows_issued + 3'(dat_rd_en);
-      rows_arrived <= rows_arrived + 3'(read2_valid);
+      rows_issued <= ptr_clear ? rows_owed : rows_issued + 3'(dat_rd_en);
+      rows_arrived <= ptr_clear ? rows_owed : rows_arrived + 3'(read2_valid);
       rows_freed <= rows_freed + 3'(row_release);
     end
   end

@@ -7,7 +7,6 @@ module msg_pack_slots
 ) (
   input  logic                           clk,
   input  logic                           rst,
-  input  logic                           ptr_clear,
   input  logic [1:0][1:0]                kind_next,
   input  logic [1:0][1:0]                sel_kind,
   input  logic [1:0][3:0]                sel_format,
@@ -22,8 +21,7 @@ module msg_pack_slots
   output logic [1:0][3:0]                tx_slot_format,
   output logic [1:0][127:0]              tx_slot_data,
   input  logic [1:0]                     tx_slot_take,
-  output logic [1:0]                     lanes,
-  output logic                           empty
+  output logic [1:0]                     lanes
 );
 
   localparam int SLOT_BITS = $clog2(ROWS);
@@ -139,8 +137,10 @@ module msg_pack_slots
     end
   end
 
+  // Slots chosen before a pointer clear still go out, so only a reset empties
+  // this buffer.
   always_ff @(posedge clk) begin
-    if (rst | ptr_clear) begin
+    if (rst) begin
       count <= '0;
       none_held <= 1'b1;
       one_held <= 1'b0;
@@ -152,7 +152,5 @@ module msg_pack_slots
       tx_slot_valid <= {count_next + chosen >= COUNT_BITS'(2), count_next + chosen != '0};
     end
   end
-
-  assign empty = count == '0 & presented == 2'b00;
 
 endmodule
