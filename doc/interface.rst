@@ -504,15 +504,21 @@ can first rise after the fourth rising edge of ``apb_clk``, so the first access 
 access phase includes the fifth edge. A rise of ``apb_rst_n`` within the synchronizer's setup window can add
 one edge.
 
-When one link domain is reset while the other stays up, the side that stays up finishes the flit it is
-sending and any line whose head it has sent, then stops reading the queue written by the domain in reset and
-discards the entries of both queues between them. It returns to its own peer the credits of the discarded
-entries that its peer sent, and it keeps its own link running. Messages that its peer sends while the other
-domain is in reset are dropped and their credits returned at once. Every line whose head was discarded or
-dropped is dropped too, whenever it arrives, so later lines stay paired with their own heads. The domain in reset leaves reset only after the other
-side has finished this, and both sides then start from empty queues. Messages already passed to the
-transmitter still leave, and can leave after the other domain has restarted. The reset domain's link starts
-afresh: its sequence numbers start at zero and its first flits return the full capacity as credits.
+When one link domain is reset while the other stays up, the side that stays up reads the rest of every line
+whose head it has passed to its transmitter out of the queue written by the domain in reset, then stops
+reading that queue and discards the entries of both queues between them. It returns to its own peer the
+credits of the discarded entries that its peer sent, and it keeps its own link running. Messages that its peer
+sends while the other domain is in reset are dropped and their credits returned at once. Every line whose head
+was discarded or dropped is dropped too, whenever it arrives, so later lines stay paired with their own heads.
+The domain in reset leaves reset only after the other side has finished this, and both sides then start from
+empty queues. Messages already passed to the transmitter still leave on their own link, in order, and can
+leave after the other domain has restarted. If that link is down, they wait for it, and the domain in reset
+restarts without waiting for them.
+
+The reset domain's link starts afresh: its sequence numbers start at zero and its first flits return the full
+capacity as credits. Received beats are ignored until its link logic leaves reset, which waits for the other
+side and so takes no fixed number of cycles. The receiver then issues a replay request, as after a rise of
+``*_link_up``, so a flit that the peer sent earlier is sent again.
 
 A reset of the register domain returns every register to its reset value and does not disturb the links,
 except that the link logic sees the settings of ``CTRL`` and ``CRD_THRESHOLD`` return to their reset values.
