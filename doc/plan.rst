@@ -257,7 +257,8 @@ Each link domain has a reset handshake with four states.
      - normal operation
    * - DRAIN
      - in RUN, the other's hold flag is seen, or HOLD ends while it is still up
-     - the packer finishes the line whose head it has sent and stops reading, the unpacker drops what arrives
+     - the packer finishes reading the rows of every line whose head it has chosen, keeps what it has chosen
+       for its transmitter, and stops reading, the unpacker drops what arrives
        and returns its credits, and the write side returns the credits of every discarded entry. It then
        clears its pointers and acknowledges.
    * - ACKED
@@ -268,7 +269,8 @@ The hold flag and acknowledge each cross through a two-flop synchronizer. Neithe
 the other's acknowledge, and a side acknowledges only after it has cleared its own pointers, so both sides
 start from zero. At power-up both sides are in HOLD with arbitrary pointers, and the handshake leaves both at
 zero whichever reset is released first. The link logic of a domain is held in reset while its handshake is
-in HOLD, so its ports accept nothing until the queues are ready. A domain that leaves HOLD straight into DRAIN
+in HOLD, so its ports accept nothing until the queues are ready, and its receiver asks for a replay as it
+leaves reset. A domain that leaves HOLD straight into DRAIN
 grants its link's first credits only when it reaches RUN, so the peer sends nothing that the drain would drop.
 
 A drop of ``host_link_up`` or ``dev_link_up`` is not a reset. The link layer pauses with all its state and
