@@ -607,3 +607,16 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - 215,085
      - 43,460
      - 22_edge_floorplan
+   * - 51
+     - 91455ac, flow of 9ec22e0 (own link clock trees), placed on wirelength
+     - global route with repair and antennas
+     - -21.3 / -230 placed; -39.0 after the tree; -95.8 on the first route; -93.6 after repair
+     - -82.8 / -639 placed; -32.6 after the tree; -110.5 on the first route; -66.0 after repair
+     - 4,073.3
+     - -15.4 ps with 289 endpoints below 0 at FF on the first route; 0.0 ps at FF after hold repair in func
+       mode; shift -15.9 and capture -15.9 ps at FF on the route, not repaired
+     - none on the first route (31.61%)
+     - not run
+     - 231,934 after the tree
+     - not read
+     - 23_own_clock_tree
