@@ -1296,6 +1296,8 @@ module aegaeon_fcp_tb;
     require("snoop_order_e2w");
     require("snoop_wrap_w2e");
     require("snoop_wrap_e2w");
+    require("snoop_partial_w2e");
+    require("snoop_partial_e2w");
     bring_up();
     for (int c = 0; c < 5; c++) begin
       host.channel_weight[c] = c == 2 ? 8 : c == 4 ? 3 : c == 1 ? 2 : 0;
@@ -1322,7 +1324,44 @@ module aegaeon_fcp_tb;
     settle(6000.0, "settle_cache");
     snoop_after_wrap(host, device);
     snoop_after_wrap(device, host);
+    for (int round = 0; round < 4; round++) begin
+      snoop_behind_partial(host, 40 + 3 * round);
+      snoop_behind_partial(device, 160 + 7 * round);
+    end
     check_counters(0, 0);
+  endtask
+
+  // A flit that ends on a head leaves its response in a partial entry of the unpacker, while the requests
+  // behind it fill a whole entry and reach the queue. Corrupt flits follow back to back, so the partial
+  // entry is not written for a few hundred cycles of the reader, while the requests wait in the queue.
+  task automatic snoop_behind_partial(input link_agent sender, input int corrupt_flits);
+    int direction = sender.out_direction;
+    int requests_before;
+    int responses_before;
+    logic [3:0] codes [$];
+    settle(4000.0, "settle_partial");
+    if (sender.side == WEST) begin
+      codes = '{FMT_S1X4, FMT_R0R0};
+      while (codes.size() < sender.slot_count - 1) codes.push_back(FMT_EMPTY);
+      codes.push_back(FMT_R3R3);
+    end else begin
+      codes = '{FMT_R0R4, FMT_R3S1S1, FMT_R0R4};
+    end
+    requests_before = received_heads[direction][0];
+    responses_before = received_heads[direction][1];
+
+    edge_of(sender);
+    sender.force_flit(codes);
+    sender.enqueue(0, 2);
+    sender.enqueue(1, 1);
+    if (sender.side == WEST) sender.enqueue(3, 1);
+    while (sender.forced_formats.size() > 0) edge_of(sender);
+    repeat (corrupt_flits) sender.garbage_kind.push_back(0);
+    settle(4000.0, "settle_partial");
+    check($sformatf("snoop_partial_%s", direction_name(direction)),
+          received_heads[direction][0] == requests_before + 2 && received_heads[direction][1] == responses_before + 1,
+          $sformatf("%0d requests and %0d responses delivered, 2 and 1 sent", received_heads[direction][0] - requests_before,
+                    received_heads[direction][1] - responses_before));
   endtask
 
   // errors, withheld credits, ready stalls and link drops at random, both links at once
