@@ -24,6 +24,7 @@
     "rtl/msg_pack_choose.sv",
     "rtl/msg_pack_rows.sv",
     "rtl/msg_pack_slots.sv",
+    "rtl/msg_order_table.sv",
     "rtl/msg_pack_window.sv",
     "rtl/msg_queue.sv",
     "rtl/msg_unpack.sv",

@@ -304,6 +304,11 @@ module aegaeon_fcp
   logic                w2e_crd_take;
   logic [6:0][7:0]     w2e_sent_crd;
   logic                w2e_sent_crd_valid;
+  logic [1:0]          w2e_order_wr_en;
+  logic [1:0][4:0]     w2e_order_wr_pos;
+  logic [1:0][7:0]     w2e_order_wr_data;
+  logic [1:0][5:0]     w2e_order_rd_row;
+  logic [1:0][7:0]     w2e_order_rd_data;
 
   msg_unpack u_w2e_unpack (
     .clk           (sw_domain_clk),
@@ -328,7 +333,20 @@ module aegaeon_fcp
     .crd_take      (w2e_sent_crd_valid),
     .crd_ret       (w2e_sent_crd),
     .drop_credit   (w2e_drop_credit),
-    .crd_err       (west_crd_err)
+    .crd_err       (west_crd_err),
+    .order_wr_en   (w2e_order_wr_en),
+    .order_wr_pos  (w2e_order_wr_pos),
+    .order_wr_data (w2e_order_wr_data)
+  );
+
+  // request counts of the response entries, read by the packer
+  msg_order_table u_w2e_order (
+    .wr_clk  (sw_domain_clk),
+    .wr_en   (w2e_order_wr_en),
+    .wr_pos  (w2e_order_wr_pos),
+    .wr_order(w2e_order_wr_data),
+    .rd_row  (w2e_order_rd_row),
+    .rd_order(w2e_order_rd_data)
   );
 
   // w2e queue
@@ -416,7 +434,9 @@ module aegaeon_fcp
     .tx_slot_valid (w2e_tx_slot_valid),
     .tx_slot_format(w2e_tx_slot_format),
     .tx_slot_data  (w2e_tx_slot_data),
-    .tx_slot_take  (w2e_tx_slot_take)
+    .tx_slot_take  (w2e_tx_slot_take),
+    .order_row     (w2e_order_rd_row),
+    .order_data    (w2e_order_rd_data)
   );
 
   // east transmit
@@ -431,6 +451,11 @@ module aegaeon_fcp
   logic                e2w_crd_take;
   logic [6:0][7:0]     e2w_sent_crd;
   logic                e2w_sent_crd_valid;
+  logic [1:0]          e2w_order_wr_en;
+  logic [1:0][4:0]     e2w_order_wr_pos;
+  logic [1:0][7:0]     e2w_order_wr_data;
+  logic [1:0][5:0]     e2w_order_rd_row;
+  logic [1:0][7:0]     e2w_order_rd_data;
 
   dev_tx u_dev_tx (
     .clk           (dev_domain_clk),
@@ -530,7 +555,20 @@ module aegaeon_fcp
     .crd_take      (e2w_sent_crd_valid),
     .crd_ret       (e2w_sent_crd),
     .drop_credit   (e2w_drop_credit),
-    .crd_err       (east_crd_err)
+    .crd_err       (east_crd_err),
+    .order_wr_en   (e2w_order_wr_en),
+    .order_wr_pos  (e2w_order_wr_pos),
+    .order_wr_data (e2w_order_wr_data)
+  );
+
+  // request counts of the response entries, read by the packer
+  msg_order_table u_e2w_order (
+    .wr_clk  (dev_domain_clk),
+    .wr_en   (e2w_order_wr_en),
+    .wr_pos  (e2w_order_wr_pos),
+    .wr_order(e2w_order_wr_data),
+    .rd_row  (e2w_order_rd_row),
+    .rd_order(e2w_order_rd_data)
   );
 
   // e2w queue
@@ -616,7 +654,9 @@ module aegaeon_fcp
     .tx_slot_valid (e2w_tx_slot_valid),
     .tx_slot_format(e2w_tx_slot_format),
     .tx_slot_data  (e2w_tx_slot_data),
-    .tx_slot_take  (e2w_tx_slot_take)
+    .tx_slot_take  (e2w_tx_slot_take),
+    .order_row     (e2w_order_rd_row),
+    .order_data    (e2w_order_rd_data)
   );
 
   // west transmit

@@ -26,7 +26,9 @@ module msg_pack
   output logic [1:0]           tx_slot_valid,
   output logic [1:0][3:0]      tx_slot_format,
   output logic [1:0][127:0]    tx_slot_data,
-  input  logic [1:0]           tx_slot_take
+  input  logic [1:0]           tx_slot_take,
+  output logic [1:0][5:0]      order_row,
+  input  logic [1:0][7:0]      order_data
 );
 
   // The window holds PACK_HEADS entries, each of up to two wide or four
@@ -75,6 +77,8 @@ module msg_pack
     .freed(freed),
     .used_heads(used_heads),
     .sent(sent),
+    .order_row(order_row),
+    .order_data(order_data),
     .win_valid(win_valid),
     .win_channel(win_channel),
     .win_left(win_left),

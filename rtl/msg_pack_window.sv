@@ -23,6 +23,8 @@ module msg_pack_window
   input  logic [ENTRIES-1:0]        freed,
   input  logic [ENTRIES-1:0][2:0]   used_heads,
   input  logic [4:0][3:0]           sent,
+  output logic [1:0][5:0]           order_row,
+  input  logic [1:0][7:0]           order_data,
   output logic [ENTRIES-1:0]        win_valid,
   output logic [ENTRIES-1:0][4:0]   win_channel,
   output logic [ENTRIES-1:0][2:0]   win_left,
@@ -67,7 +69,7 @@ module msg_pack_window
   // The tag wraps at 256 while at most 112 responses can be queued ahead of
   // it, so a tag less than 128 ahead of the sent count is read as ahead. A
   // head that fell 128 or more behind reads the same way, and it is let go
-  // once the response channel has been idle for a while.
+  // by the order of the responses sent instead (see below).
   //
   // The compare is made against a copy of the sent count a cycle old, which
   // only holds a request back longer. The copy is kept as flags against each
@@ -145,9 +147,7 @@ module msg_pack_window
   logic [1:0][5:0] claim;
   logic [1:0][16:1] waiting_ge;
   logic [7:0] sent_rsp;
-  logic [5:0] rsp_quiet;
-  logic rsp_idle;
-  logic rsp_empty;
+  logic [3:0] order_over;
 
   // Lines in the queue not yet claimed, as thresholds. They are found from
   // the claims as they stand after this cycle, so the lines claimed in the
@@ -428,9 +428,16 @@ module msg_pack_window
 
   assign part_a = !whole_a & alone & reach[1];
   assign part_heads = reach[3] ? 3'd3 : reach[2] ? 3'd2 : 3'd1;
-  assign snoop_a = !read2_hot[0] | rsp_idle & rsp_empty
-                 | (bank_clear[read2_bank][0] | skip != 2'd0) & bank_clear[read2_bank][1];
-  assign snoop_b = !read2_hot[0] | rsp_idle & rsp_empty | &bank_clear[!read2_bank];
+  // Each head passes by its tag or by the order, counted from the first
+  // head not yet taken in: head 1 of entry a is the first after a skip, and
+  // entry b follows the heads that entry a gives.
+  logic [1:0] order_b;
+
+  assign order_b = rest_ge[2] ? order_over[3:2] : order_over[2:1];
+  assign snoop_a = !read2_hot[0]
+                 | (bank_clear[read2_bank][0] | order_over[0] | skip != 2'd0)
+                 & (bank_clear[read2_bank][1] | (skip != 2'd0 ? order_over[0] : order_over[1]));
+  assign snoop_b = !read2_hot[0] | (bank_clear[!read2_bank][0] | order_b[0]) & (bank_clear[!read2_bank][1] | order_b[1]);
   assign fits_a = (whole_a | part_a) & snoop_a;
 
   always_comb begin
@@ -589,38 +596,6 @@ module msg_pack_window
     end
   end
 
-  // The response channel counts as idle once nothing of it has been queued,
-  // read or held here for RSP_QUIET cycles, and no entry of any header
-  // channel has arrived in that time. The writer keeps a partly filled
-  // response entry open while heads keep coming, so a response can reach
-  // the queue well after a request committed behind it. Its pointer moves
-  // within a few cycles once the writer falls quiet, so the count starts
-  // again at every arrival. A response that shows up in the last of those
-  // cycles still holds the request back, as the release also needs the
-  // channel empty now.
-  localparam logic [5:0] RSP_QUIET = 6'd32;
-
-  logic [1:0][4:0][4:0] wptr_seen;
-  logic arrived;
-
-  always_ff @(posedge clk) begin
-    wptr_seen <= hdr_wptr;
-    if (rst | ptr_clear) begin
-      arrived <= 1'b0;
-    end else begin
-      arrived <= hdr_wptr != wptr_seen;
-    end
-  end
-
-  // The write pointers are compared by position, as for the reads.
-  assign rsp_empty = pointer_at(hdr_whit[0][1], hdr_wpos[0][1], hdr_rptr[0][1])
-                   & pointer_at(hdr_whit[1][1], hdr_wpos[1][1], hdr_rptr[1][1]) & issue_ptr[0][1] == hdr_rptr[0][1]
-                   & issue_ptr[1][1] == hdr_rptr[1][1] & !holding[1] & offset[1] == 2'd0;
-
-  assert property (@(posedge clk) disable iff (rst) rsp_empty == (hdr_wptr[0][1] == hdr_rptr[0][1] & hdr_wptr[1][1] == hdr_rptr[1][1]
-                   & issue_ptr[0][1] == hdr_rptr[0][1] & issue_ptr[1][1] == hdr_rptr[1][1] & !holding_by_place[1]
-                   & offset[1] == 2'd0));
-
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
       sent_rsp <= 8'd0;
@@ -628,8 +603,6 @@ module msg_pack_window
       seen_high_below <= 8'hfe;
       seen_high_equal <= 8'h01;
       seen_low_below <= 16'hfffe;
-      rsp_quiet <= 6'd0;
-      rsp_idle <= 1'b0;
     end else begin
       sent_rsp <= sent_rsp + {4'd0, sent_last[1]};
       seen_top <= sent_rsp[7];
@@ -640,8 +613,79 @@ module msg_pack_window
       for (int v = 0; v < 16; v++) begin
         seen_low_below[v] <= sent_rsp[3:0] < 4'(v);
       end
-      rsp_quiet <= !rsp_empty | arrived ? 6'd0 : rsp_idle ? rsp_quiet : rsp_quiet + 6'd1;
-      rsp_idle <= rsp_empty & !arrived & rsp_quiet == RSP_QUIET;
+    end
+  end
+
+  // Response order. Every response entry carries the unpacker's count of the
+  // requests that reached it before the entry's first head (msg_order_table).
+  // Once a head of that entry is chosen, every response that arrived ahead
+  // of those requests has been chosen too, so they may pass whatever their
+  // tags read. The lead is that count less the requests taken in, kept at
+  // zero when none is ahead. It differs from the truth by at most the
+  // credited requests, so it cannot wrap, and a request that fell 128
+  // responses behind its tag always finds it above zero.
+  //
+  // The lead leaves out the heads still in the charge, which are stepped
+  // over in the thresholds as for the credits.
+  logic [1:0][5:0] read1_row;
+  logic [1:0][7:0] read2_order;
+  logic [ENTRIES-1:0][7:0] win_order;
+  logic [ENTRIES-1:0] rsp_used;
+  logic [7:0] taken;
+  logic [7:0] lead;
+  logic [7:0] lead_next;
+  logic [7:0] lead_over;
+
+  assign order_row = read1_row;
+
+  always_ff @(posedge clk) begin
+    read1_row <= hdr_rd_row;
+    read2_order <= order_data;
+    for (int p = 0; p < ENTRIES; p++) begin
+      if (spot_a[p] | spot_b[p]) begin
+        win_order[p] <= read2_order[spot_a[p] ^ !read2_bank];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [7:0] chosen_order;
+    logic [7:0] base;
+    chosen_order = '0;
+    for (int p = 0; p < ENTRIES; p++) begin
+      chosen_order = chosen_order | (rsp_used[p] ? win_order[p] : 8'd0);
+    end
+    base = rsp_used != '0 ? chosen_order - taken : lead;
+    lead_next = base - {4'd0, charge[0]};
+    if (lead_next[7]) begin
+      lead_next = 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ptr_clear) begin
+      rsp_used <= '0;
+      taken <= 8'd0;
+      lead <= 8'd0;
+      lead_over <= '0;
+    end else begin
+      for (int p = 0; p < ENTRIES; p++) begin
+        rsp_used[p] <= used[p] & win_channel[p][1] & win_first[p];
+      end
+      taken <= taken + {4'd0, charge[0]};
+      lead <= lead_next;
+      for (int k = 0; k < 8; k++) begin
+        lead_over[k] <= lead_next > 8'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    order_over = '0;
+    for (int k = 0; k <= 4; k++) begin
+      if (charge[0] == 4'(k)) begin
+        order_over = lead_over[k +: 4];
+      end
     end
   end
 

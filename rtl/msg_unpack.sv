@@ -23,7 +23,10 @@ module msg_unpack #(
   input  logic crd_take,
   input  logic [6:0][7:0] crd_ret,
   output logic [6:0][3:0] drop_credit,
-  output logic crd_err
+  output logic crd_err,
+  output logic [1:0] order_wr_en,
+  output logic [1:0][4:0] order_wr_pos,
+  output logic [1:0][7:0] order_wr_data
 );
   import fcp_pkg::*;
 
@@ -257,9 +260,30 @@ module msg_unpack #(
     end
   end
 
+  // requests counted the same way, for the response entries
+  logic [7:0] requests_state;
+  logic [7:0] requests_kept;
+  logic [7:0] requests;
+
+  assign requests = responses_undo ? requests_kept : requests_state;
+
+  always_ff @(posedge clk) begin
+    if (rst || ptr_clear) begin
+      requests_state <= '0;
+      requests_kept <= '0;
+    end else begin
+      requests_state <= requests + 8'(gathered[CH_REQ]);
+      if (copy) begin
+        requests_kept <= requests_state;
+      end
+    end
+  end
+
   // gather per header channel
   logic [HDR_CHANNELS-1:0][BANKS-1:0] push;
   logic [HDR_CHANNELS-1:0][BANKS-1:0][127:0] entry;
+  logic [HDR_CHANNELS-1:0][BANKS-1:0][4:0] entry_pos;
+  logic [HDR_CHANNELS-1:0][BANKS-1:0][7:0] entry_order;
 
   for (genvar c = 0; c < HDR_CHANNELS; c++) begin : channel
     logic [1:0][4:0] reader;
@@ -297,9 +321,17 @@ module msg_unpack #(
       .first_lane(first_lane[c]),
       .push(push[c]),
       .overrun(channel_overrun[c]),
-      .entry(entry[c])
+      .entry(entry[c]),
+      .order(requests),
+      .entry_pos(entry_pos[c]),
+      .entry_order(entry_order[c])
     );
   end
+
+  // request counts of the response entries, for the reader's order table
+  assign order_wr_en = push[CH_RSP];
+  assign order_wr_pos = entry_pos[CH_RSP];
+  assign order_wr_data = entry_order[CH_RSP];
 
   // write skid per bank
   logic [BANKS-1:0] written;

@@ -21,7 +21,10 @@ module msg_unpack_gather #(
   output logic [2:0] first_lane,
   output logic [1:0] push,
   output logic overrun,
-  output logic [1:0][127:0] entry
+  output logic [1:0][127:0] entry,
+  input  logic [7:0] order,
+  output logic [1:0][4:0] entry_pos,
+  output logic [1:0][7:0] entry_order
 );
   import fcp_pkg::*;
 
@@ -478,6 +481,35 @@ module msg_unpack_gather #(
         free_state <= free_moved;
         first_state <= bank_next ? free_moved[1] : free_moved[0];
         second_state <= bank_next ? free_moved[0] : free_moved[1];
+      end
+    end
+  end
+
+  // request count of each entry pushed
+  // an entry is stamped with the count held when its first head arrived,
+  // not counting the requests of that cycle, so the stamp never runs ahead
+  // of the requests that truly came before it.
+  logic [7:0] partial_state;
+  logic [7:0] partial_kept;
+  logic [7:0] partial;
+  logic [7:0] first_order;
+
+  assign partial = undo ? partial_kept : partial_state;
+  assign first_order = fill[0] ? order : partial;
+
+  for (genvar b = 0; b < 2; b++) begin : stamp
+    assign entry_pos[b] = pointer[b];
+    assign entry_order[b] = bank == 1'(b) ? first_order : order;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear || rst) begin
+      partial_state <= '0;
+      partial_kept <= '0;
+    end else begin
+      partial_state <= fill[0] || first ? order : partial;
+      if (copy) begin
+        partial_kept <= partial_state;
       end
     end
   end

@@ -133,6 +133,13 @@ reason = "the link side copies the count and its clear tag on the edge that it a
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_w2e_order.bank*.order*", "u_e2w_order.bank*.order*"]
+to = ["u_w2e_pack.window.read2_order*", "u_e2w_pack.window.read2_order*"]
+gated_by = ["u_w2e_queue.hdr_bank_channel*.channel*.write_sync.sync.stage2", "u_e2w_queue.hdr_bank_channel*.channel*.write_sync.sync.stage2"]
+reason = "the request stamp of a response row is written when the unpacker pushes its entry, before the macro write and the write pointer that covers the row, and not again until the reader's pointer has passed the row. The packer reads it with the row it issues, which it takes only behind a synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_apb_regs.west_hold", "u_apb_regs.east_hold"]
 to = ["u_apb_regs.crd_threshold_west", "u_apb_regs.crd_threshold_east"]
 gated_by = ["u_apb_regs.west_req_sync.stage2", "u_apb_regs.east_req_sync.stage2"]

@@ -1259,7 +1259,7 @@ module aegaeon_fcp_tb;
   endtask
 
   // A request that waits for header 0 credits while more than 128 responses pass it reads as ahead of them
-  // by its 8-bit tag, and leaves only once the response channel has been idle.
+  // by its 8-bit tag, and leaves by the order of the responses chosen after it.
   task automatic snoop_after_wrap(input link_agent sender, input link_agent receiver);
     realtime limit;
     int requests_before;
