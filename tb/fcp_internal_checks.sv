@@ -4,7 +4,7 @@
 // built beside the bench rather than in it, with the binds at the end of this file.
 
 // Every header 0 head that the packer takes in must find every header 1 head that arrived ahead of it
-// already chosen for a slot, whether its tag let it go or the response idle count did. The unpacker's tags
+// already chosen for a slot, whether its tag let it go or the order of the responses chosen did. The unpacker's tags
 // are recorded in full width as the request rows are written, and the heads chosen are counted in full
 // width on the reader side, so a tag that wrapped past 128 is still judged exactly.
 module snoop_release_check #(
@@ -34,11 +34,13 @@ module snoop_release_check #(
 
   // writer side
   // A tag is unwrapped to the value nearest the count, from 64 ahead of it to 191 behind, because a
-  // rolled back flit can still write its entry after the count has gone back.
+  // rolled back flit can still write its entry after the count has gone back. Heads are recorded with
+  // their tag byte, because a replayed flit that the receiver drops as a duplicate can still write its
+  // entry, with a later tag, into a row that no pointer covers.
   longint counted;
   logic [7:0] responses_last;
   bit cleared_last;
-  longint tags [logic [54:0]];
+  longint tags [logic [62:0]];
 
   function automatic longint unwrap(input logic [7:0] tag);
     return counted + 64 - longint'(8'(responses_last - tag + 8'd64));
@@ -54,8 +56,8 @@ module snoop_release_check #(
     cleared_last = write_rst || write_clear;
     for (int b = 0; b < 2; b++) begin
       if (wr_en[b] && int'(wr_row[b]) >= channel_base(CH_REQ) && int'(wr_row[b]) < channel_base(CH_REQ) + channel_rows(CH_REQ)) begin
-        if (wr_data[b][0]) tags[wr_data[b][55:1]] = unwrap(wr_data[b][63:56]);
-        if (wr_data[b][64]) tags[wr_data[b][119:65]] = unwrap(wr_data[b][127:120]);
+        if (wr_data[b][0]) tags[wr_data[b][63:1]] = unwrap(wr_data[b][63:56]);
+        if (wr_data[b][64]) tags[wr_data[b][127:65]] = unwrap(wr_data[b][127:120]);
       end
     end
   end
@@ -66,20 +68,20 @@ module snoop_release_check #(
   int releases;
   int violations;
 
-  function automatic void judge(input logic [63:0] head, input bit idle);
+  function automatic void judge(input logic [63:0] head, input bit by_order);
     taken++;
-    if (idle) releases++;
-    if (!tags.exists(head[55:1])) begin
+    if (by_order) releases++;
+    if (!tags.exists(head[63:1])) begin
       violations++;
       $error("%s: header 0 head %h taken in with no tag recorded for it", NAME, head);
-    end else if (tags[head[55:1]] > chosen) begin
+    end else if (tags[head[63:1]] > chosen) begin
       violations++;
-      if (idle)
-        $error("%s: header 0 head %h taken in by the idle count while %0d earlier header 1 heads were not yet chosen",
-               NAME, head, tags[head[55:1]] - chosen);
+      if (by_order)
+        $error("%s: header 0 head %h taken in by the response order while %0d earlier header 1 heads were not yet chosen",
+               NAME, head, tags[head[63:1]] - chosen);
       else
         $error("%s: header 0 head %h taken in by its tag while %0d earlier header 1 heads were not yet chosen",
-               NAME, head, tags[head[55:1]] - chosen);
+               NAME, head, tags[head[63:1]] - chosen);
     end
   endfunction
 
@@ -107,7 +109,7 @@ module snoop_release_check #(
     end
   end
 
-  final $display("%s snoop order: %0d header 0 heads taken in, %0d by the idle count, %0d too early",
+  final $display("%s snoop order: %0d header 0 heads taken in, %0d by the response order, %0d too early",
                  NAME, taken, releases, violations);
 
 endmodule

@@ -38,26 +38,25 @@ define internal_negative
 	@echo "internal-checks-negative: $(1) stopped on the $(4)"
 endef
 
-# The w2e packer alone has its idle count cut from 32 cycles to 0, so a header 0 head can leave ahead of
-# earlier responses. Both packers are one module, so the count becomes a parameter that only u_w2e_pack
-# overrides. A cut to 1 or 2 cycles lets no w2e head leave early in any bench run. The host reset run shows
-# the cut to 0 during bring-up, before its reset.
-w2e_short_idle_edits := \
-	rtl/msg_pack_window.sv "parameter int ENTRIES = [0-9]+" "\g<0>, parameter logic [5:0] QUIET = 6'd32" \
-	rtl/msg_pack_window.sv "RSP_QUIET = 6'd[0-9]+;" "RSP_QUIET = QUIET;" \
-	rtl/msg_pack.sv "parameter int PACK_HEADS = [0-9]+" "\g<0>, parameter logic [5:0] QUIET = 6'd32" \
-	rtl/msg_pack.sv "msg_pack_window \#\(" "\g<0>.QUIET(QUIET), " \
-	rtl/aegaeon_fcp.sv "\)\s*u_w2e_pack" ", .QUIET(6'd0)) u_w2e_pack"
+# The w2e packer alone keeps its response order lead when it takes requests in, so once a response entry
+# has been chosen the requests behind the next held responses can pass too. Both packers are one module, so
+# the fault becomes a parameter that only u_w2e_pack sets.
+w2e_order_uncharged_edits := \
+	rtl/msg_pack_window.sv "parameter int ENTRIES = [0-9]+" "\g<0>, parameter bit UNCHARGED = 1'b0" \
+	rtl/msg_pack_window.sv "lead_next = base - \{4'd0. charge\[0\]\};" "lead_next = base - (UNCHARGED ? 8'd0 : 8'(charge[0]));" \
+	rtl/msg_pack.sv "parameter int PACK_HEADS = [0-9]+" "\g<0>, parameter bit UNCHARGED = 1'b0" \
+	rtl/msg_pack.sv "msg_pack_window \#\(" "\g<0>.UNCHARGED(UNCHARGED), " \
+	rtl/aegaeon_fcp.sv "\)\s*u_w2e_pack" ", .UNCHARGED(1'b1)) u_w2e_pack"
 
-# The e2w packer alone has its idle count cut, to 0 cycles. Both packers are one module, so the count
-# becomes a parameter that only u_e2w_pack overrides. A cut to 1 or 2 cycles lets no e2w head leave early
-# in any bench run, because e2w responses reach the queue within that time.
-e2w_short_idle_edits := \
-	rtl/msg_pack_window.sv "parameter int ENTRIES = [0-9]+" "\g<0>, parameter logic [5:0] QUIET = 6'd32" \
-	rtl/msg_pack_window.sv "RSP_QUIET = 6'd[0-9]+;" "RSP_QUIET = QUIET;" \
-	rtl/msg_pack.sv "parameter int PACK_HEADS = [0-9]+" "\g<0>, parameter logic [5:0] QUIET = 6'd32" \
-	rtl/msg_pack.sv "msg_pack_window \#\(" "\g<0>.QUIET(QUIET), " \
-	rtl/aegaeon_fcp.sv "\)\s*u_e2w_pack" ", .QUIET(6'd0)) u_e2w_pack"
+# The e2w packer alone loads its response order lead with the request count of the chosen response entry
+# as it stands, without the requests already taken in. Both packers are one module, so the fault becomes a
+# parameter that only u_e2w_pack sets.
+e2w_order_absolute_edits := \
+	rtl/msg_pack_window.sv "parameter int ENTRIES = [0-9]+" "\g<0>, parameter bit ABSOLUTE = 1'b0" \
+	rtl/msg_pack_window.sv "chosen_order - taken" "chosen_order - (ABSOLUTE ? 8'd0 : taken)" \
+	rtl/msg_pack.sv "parameter int PACK_HEADS = [0-9]+" "\g<0>, parameter bit ABSOLUTE = 1'b0" \
+	rtl/msg_pack.sv "msg_pack_window \#\(" "\g<0>.ABSOLUTE(ABSOLUTE), " \
+	rtl/aegaeon_fcp.sv "\)\s*u_e2w_pack" ", .ABSOLUTE(1'b1)) u_e2w_pack"
 
 # Bank 1 of every header queue is read in every cycle.
 bank_read_stuck_edits := rtl/msg_queue.sv "\.rd_en\(hdr_rd_en\[b\]\)" ".rd_en(b == 1 ? 1'b1 : hdr_rd_en[b])"
@@ -78,8 +77,8 @@ drain_count_edits := rtl/msg_unpack.sv "responses \+ 8'\(gathered\[CH_RSP\]\)" "
 tag_always_clear_edits := rtl/msg_pack_window.sv "return !mark \| !\(top \^ tag\[7\] \^ borrow\);" "return 1'b1;"
 
 internal-checks-negative:
-	$(call internal_negative,w2e_short_idle,$(w2e_short_idle_edits),+test=sw_reset +seed=2,w2e snoop release check)
-	$(call internal_negative,e2w_short_idle,$(e2w_short_idle_edits),+test=cache,e2w snoop release check)
+	$(call internal_negative,w2e_order_uncharged,$(w2e_order_uncharged_edits),+test=cache,w2e snoop release check)
+	$(call internal_negative,e2w_order_absolute,$(e2w_order_absolute_edits),+test=cache,e2w snoop release check)
 	$(call internal_negative,bank_read_stuck,$(bank_read_stuck_edits),+test=workload,e2w bank read check)
 	$(call internal_negative,pend_two_steps,$(pend_two_steps_edits),+test=dev_reset +seed=4,pend check)
 	$(call internal_negative,drain_count,$(drain_count_edits),+test=sw_reset +seed=2,e2w response count check)

@@ -5,7 +5,7 @@ import sys
 runs_file, log_dir = sys.argv[1], sys.argv[2]
 checkers = ("snoop_release_check", "response_count_check", "bank_read_check", "pend_check")
 summary = {
-    "snoop order": re.compile(r"^(w2e|e2w) snoop order: \d+ header 0 heads taken in, (\d+) by the idle count, (\d+) too early$"),
+    "snoop order": re.compile(r"^(w2e|e2w) snoop order: \d+ header 0 heads taken in, (\d+) by the response order, (\d+) too early$"),
     "response count": re.compile(r"^(w2e|e2w) response count: (\d+) quiet points, (\d+) with the count off$"),
     "bank reads": re.compile(r"^(w2e|e2w) bank reads: (\d+), (\d+) without an entry to fetch$"),
 }
