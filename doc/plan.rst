@@ -325,22 +325,21 @@ as passed.
      - 8 bits, modulo 256
    * - tag read as ahead
      - 1 to 127 ahead of the packer's count
-   * - idle count before a held request is let go
-     - 32 reader cycles
+   * - request stamp of a response entry
+     - 8 bits, header 0 heads counted before the cycle of its first head
+   * - order lead
+     - 0 to 24, the credited header 0 heads
 
 A request that waits while 128 or more responses pass it falls that far behind its tag, which then reads as
-ahead. It waits for header 0 credits from its peer in the queue, or as a partial entry in the unpacker. If
-the responses then stop, the tag alone would hold it for ever. The packer therefore also lets a held request
-go once no response has been queued, read or held in the window, and no header write pointer has moved, for
-32 cycles. With exact counts this is the only case that needs the release, and the cache run drives it in
-each direction. It is kept because the 8-bit tag has no room for the age of a request that waits.
-
-The release assumes that a response committed ahead of a request reaches the queue within 32 cycles of the
-last header write. The unpacker writes a partial entry only at the end of a good flit that carries no head
-in its last cycle, or between flits, so a host that ends several flits in a row on heads that complete no
-entry, or a run of flits that fail their CRC, can hold a response in a partial entry for longer. No run
-drives that case. The internal checks judge every header 0 head that the packer takes in, by its tag or by
-the idle count, against full-width counts, and find none ahead of an earlier response in any bench run.
+ahead. It waits for header 0 credits from its peer in the queue, or as a partial entry in the unpacker. Such
+a request is taken in by the order of the responses. The unpacker counts header 0 heads in the same way and
+stamps each response entry with the count reached before the cycle of its first head, in a table of the
+response rows (``msg_order_table``) that the packer reads with the row. Once a head of an entry is chosen,
+every response ahead of the requests in its stamp has been chosen. The packer keeps the stamp of the last
+entry chosen less the header 0 heads taken in since, held at zero from below, and takes a request head in
+while this lead exceeds the head's place among those not yet taken in. The lead is at most the credited
+requests, so it cannot wrap, and no count of cycles is involved. The internal checks judge every header 0
+head taken in, by its tag or by the order, against full-width counts.
 
 Latency
 -------

@@ -73,7 +73,6 @@ where the table names them.
   packer), and dev_clk loses 143 ps from placement to the first route there.
 - The latency stage table sums to 17.1 ns at its worst against 15.33 ns, and no run sweeps the phase
   between the link clocks (review row G5).
-- The snoop idle release assumes that a response reaches the queue within 32 cycles (`snoop_idle_release`).
 - The register gate's last capture pulse can end at 30 ns, the end of the 3-cycle scan_en hold, when scan_en
   changes at an unfavourable phase.
 - The E2W credit loop proofs end UNKNOWN (`make formal`), and 14 workload seeds miss a throughput limit.
