@@ -1259,13 +1259,23 @@ module aegaeon_fcp_tb;
   endtask
 
   // A request that waits for header 0 credits while more than 128 responses pass it reads as ahead of them
-  // by its 8-bit tag, and leaves by the order of the responses chosen after it.
-  task automatic snoop_after_wrap(input link_agent sender, input link_agent receiver);
+  // by its 8-bit tag, and leaves by the order of the responses chosen after it. Requests are sent first
+  // until the response entries behind the waiting one carry the given request count, so that every bit of
+  // the count is seen set. The last responses follow one at a time, each the only entry chosen in its
+  // cycle. With one and then three of them, the last entry lands in each bank of the queue in the cache run.
+  task automatic snoop_after_wrap(input link_agent sender, input link_agent receiver, input int responses,
+                                  input int tail, input int stamp);
     realtime limit;
     int requests_before;
     int responses_before;
+    int padding;
     int direction = sender.out_direction;
     settle(4000.0, "settle_snoop");
+    padding = ((stamp - 1 - sent_heads[direction][0] - receiver.block_holds(0)) % 256 + 256) % 256;
+    if (padding > 0) begin
+      sender.enqueue(0, padding);
+      settle(8000.0, "settle_snoop");
+    end
     receiver.withhold[0] = 1;
     sender.enqueue(0, receiver.block_holds(0));
     limit = $realtime + 4000.0;
@@ -1276,9 +1286,14 @@ module aegaeon_fcp_tb;
     limit = $realtime + 2000.0;
     while (sender.pending_messages() > 0 && $realtime < limit) #10;
     responses_before = received_heads[direction][1];
-    sender.enqueue(1, 160);
+    sender.enqueue(1, responses);
     limit = $realtime + 8000.0;
-    while (received_heads[direction][1] - responses_before < 160 && $realtime < limit) #20;
+    while (received_heads[direction][1] - responses_before < responses && $realtime < limit) #20;
+    for (int i = 1; i <= tail; i++) begin
+      sender.enqueue(1, 1);
+      limit = $realtime + 2000.0;
+      while (received_heads[direction][1] - responses_before < responses + i && $realtime < limit) #20;
+    end
     check($sformatf("snoop_wrap_%s", direction_name(direction)), received_heads[direction][0] == requests_before,
           $sformatf("%0d requests delivered without header 0 credits", received_heads[direction][0] - requests_before));
 
@@ -1286,8 +1301,8 @@ module aegaeon_fcp_tb;
     limit = $realtime + 1000.0;
     while (received_heads[direction][0] == requests_before && $realtime < limit) #10;
     check($sformatf("snoop_wrap_%s", direction_name(direction)), received_heads[direction][0] == requests_before + 1,
-          $sformatf("the request behind 160 responses not delivered within 1 us of its credits (%0d delivered)",
-                    received_heads[direction][0] - requests_before));
+          $sformatf("the request behind %0d responses not delivered within 1 us of its credits (%0d delivered)",
+                    responses + tail, received_heads[direction][0] - requests_before));
     settle(4000.0, "settle_snoop");
   endtask
 
@@ -1322,8 +1337,10 @@ module aegaeon_fcp_tb;
     #400;
     quiet_traffic();
     settle(6000.0, "settle_cache");
-    snoop_after_wrap(host, device);
-    snoop_after_wrap(device, host);
+    for (int round = 0; round < 2; round++) begin
+      snoop_after_wrap(host, device, 160, 1 + 2 * round, 255);
+      snoop_after_wrap(device, host, 160, 1 + 2 * round, 255);
+    end
     for (int round = 0; round < 4; round++) begin
       snoop_behind_partial(host, 40 + 3 * round);
       snoop_behind_partial(device, 160 + 7 * round);
