@@ -1474,13 +1474,23 @@ module aegaeon_fcp_tb;
   endtask
 
   // A request that waits for header 0 credits while more than 128 responses pass it reads as ahead of them
-  // by its 8-bit tag, and leaves only once the response channel has been idle.
-  task automatic snoop_after_wrap(input link_agent sender, input link_agent receiver);
+  // by its 8-bit tag, and leaves by the order of the responses chosen after it. Requests are sent first
+  // until the response entries behind the waiting one carry the given request count, so that every bit of
+  // the count is seen set. The last responses follow one at a time, each the only entry chosen in its
+  // cycle. With one and then three of them, the last entry lands in each bank of the queue in the cache run.
+  task automatic snoop_after_wrap(input link_agent sender, input link_agent receiver, input int responses,
+                                  input int tail, input int stamp);
     realtime limit;
     int requests_before;
     int responses_before;
+    int padding;
     int direction = sender.out_direction;
     settle(4000.0, "settle_snoop");
+    padding = ((stamp - 1 - sent_heads[direction][0] - receiver.block_holds(0)) % 256 + 256) % 256;
+    if (padding > 0) begin
+      sender.enqueue(0, padding);
+      settle(8000.0, "settle_snoop");
+    end
     receiver.withhold[0] = 1;
     sender.enqueue(0, receiver.block_holds(0));
     limit = $realtime + 4000.0;
@@ -1491,9 +1501,14 @@ module aegaeon_fcp_tb;
     limit = $realtime + 2000.0;
     while (sender.pending_messages() > 0 && $realtime < limit) #10;
     responses_before = received_heads[direction][1];
-    sender.enqueue(1, 160);
+    sender.enqueue(1, responses);
     limit = $realtime + 8000.0;
-    while (received_heads[direction][1] - responses_before < 160 && $realtime < limit) #20;
+    while (received_heads[direction][1] - responses_before < responses && $realtime < limit) #20;
+    for (int i = 1; i <= tail; i++) begin
+      sender.enqueue(1, 1);
+      limit = $realtime + 2000.0;
+      while (received_heads[direction][1] - responses_before < responses + i && $realtime < limit) #20;
+    end
     check($sformatf("snoop_wrap_%s", direction_name(direction)), received_heads[direction][0] == requests_before,
           $sformatf("%0d requests delivered without header 0 credits", received_heads[direction][0] - requests_before));
 
@@ -1501,8 +1516,8 @@ module aegaeon_fcp_tb;
     limit = $realtime + 1000.0;
     while (received_heads[direction][0] == requests_before && $realtime < limit) #10;
     check($sformatf("snoop_wrap_%s", direction_name(direction)), received_heads[direction][0] == requests_before + 1,
-          $sformatf("the request behind 160 responses not delivered within 1 us of its credits (%0d delivered)",
-                    received_heads[direction][0] - requests_before));
+          $sformatf("the request behind %0d responses not delivered within 1 us of its credits (%0d delivered)",
+                    responses + tail, received_heads[direction][0] - requests_before));
     settle(4000.0, "settle_snoop");
   endtask
 
@@ -1511,6 +1526,8 @@ module aegaeon_fcp_tb;
     require("snoop_order_e2w");
     require("snoop_wrap_w2e");
     require("snoop_wrap_e2w");
+    require("snoop_partial_w2e");
+    require("snoop_partial_e2w");
     bring_up();
     for (int c = 0; c < 5; c++) begin
       host.channel_weight[c] = c == 2 ? 8 : c == 4 ? 3 : c == 1 ? 2 : 0;
@@ -1535,9 +1552,48 @@ module aegaeon_fcp_tb;
     #400;
     quiet_traffic();
     settle(6000.0, "settle_cache");
-    snoop_after_wrap(host, device);
-    snoop_after_wrap(device, host);
+    for (int round = 0; round < 2; round++) begin
+      snoop_after_wrap(host, device, 160, 1 + 2 * round, 255);
+      snoop_after_wrap(device, host, 160, 1 + 2 * round, 255);
+    end
+    for (int round = 0; round < 4; round++) begin
+      snoop_behind_partial(host, 40 + 3 * round);
+      snoop_behind_partial(device, 160 + 7 * round);
+    end
     check_counters(0, 0);
+  endtask
+
+  // A flit that ends on a head leaves its response in a partial entry of the unpacker, while the requests
+  // behind it fill a whole entry and reach the queue. Corrupt flits follow back to back, so the partial
+  // entry is not written for a few hundred cycles of the reader, while the requests wait in the queue.
+  task automatic snoop_behind_partial(input link_agent sender, input int corrupt_flits);
+    int direction = sender.out_direction;
+    int requests_before;
+    int responses_before;
+    logic [3:0] codes [$];
+    settle(4000.0, "settle_partial");
+    if (sender.side == WEST) begin
+      codes = '{FMT_S1X4, FMT_R0R0};
+      while (codes.size() < sender.slot_count - 1) codes.push_back(FMT_EMPTY);
+      codes.push_back(FMT_R3R3);
+    end else begin
+      codes = '{FMT_R0R4, FMT_R3S1S1, FMT_R0R4};
+    end
+    requests_before = received_heads[direction][0];
+    responses_before = received_heads[direction][1];
+
+    edge_of(sender);
+    sender.force_flit(codes);
+    sender.enqueue(0, 2);
+    sender.enqueue(1, 1);
+    if (sender.side == WEST) sender.enqueue(3, 1);
+    while (sender.forced_formats.size() > 0) edge_of(sender);
+    repeat (corrupt_flits) sender.garbage_kind.push_back(0);
+    settle(4000.0, "settle_partial");
+    check($sformatf("snoop_partial_%s", direction_name(direction)),
+          received_heads[direction][0] == requests_before + 2 && received_heads[direction][1] == responses_before + 1,
+          $sformatf("%0d requests and %0d responses delivered, 2 and 1 sent", received_heads[direction][0] - requests_before,
+                    received_heads[direction][1] - responses_before));
   endtask
 
   // errors, withheld credits, ready stalls and link drops at random, both links at once
