@@ -507,31 +507,60 @@ module aegaeon_fcp_tb;
     require("control_credit_east");
   endtask
 
-  // latency from the last beat of a west flit to the first beat of the east flit carrying its message
+  // W2E latency at rest, from the sw_clk edge that takes the last beat of a west flit to the dev_clk edge
+  // that presents the first beat of the east flit carrying its message. Each trial starts at a random
+  // time within 16 ns, the period over which the sw_clk edges meet every phase of dev_clk and of the east
+  // link's two-cycle flit.
+  localparam real LATENCY_LIMIT_NS = 15.33;
+  localparam int LATENCY_TRIALS = 150;
+
+  task automatic latency_trial(input int channel, input logic [3:0] code, input int slot, output real latency);
+    logic [3:0] codes [$];
+    logic [63:0] head;
+    realtime limit;
+    settle(3000.0, "settle_latency");
+    #(random_below(16000) / 1000.0);
+    @(negedge sw_clk);
+    for (int s = 1; s < slot; s++) codes.push_back(FMT_EMPTY);
+    codes.push_back(code);
+    host.force_flit(codes);
+    host.enqueue(channel, 1);
+    head = host.last_head(channel);
+    host.mark_head = head;
+    host.mark_armed = 1;
+    device.watch_head = head;
+    device.watch_armed = 1;
+    limit = $realtime + 500.0;
+    while ((device.watch_armed || host.mark_armed) && $realtime < limit) #1;
+    check("w2e_latency_seen", !device.watch_armed && !host.mark_armed, "latency message not delivered within 500 ns");
+    latency = device.watch_armed || host.mark_armed ? 999.0 : device.watch_time - host.mark_time;
+    device.watch_armed = 0;
+    host.mark_armed = 0;
+  endtask
+
+  // one head alone in the last or the first general slot, and a data head first with its line behind it
   task automatic measure_latency(output real worst);
+    string names [4] = '{"H2D Rsp in slot 14", "H2D Rsp in slot 1", "M2S RwD in slot 1", "H2D data in slot 1"};
+    int channels [4] = '{1, 1, 4, 2};
+    logic [3:0] codes [4] = '{FMT_S1X4, FMT_S1X4, FMT_R4R4, FMT_S2X4};
+    int slots [4] = '{14, 1, 1, 1};
     worst = 0.0;
-    for (int trial = 0; trial < 6; trial++) begin
-      logic [63:0] head;
-      realtime limit;
+    foreach (names[i]) begin
       real latency;
-      settle(3000.0, "settle_latency");
-      #(random_below(5000) / 1000.0);
-      @(negedge sw_clk);
-      host.force_flit('{FMT_S1X4});
-      host.enqueue(1, 1);
-      head = host.last_head(1);
-      host.mark_head = head;
-      host.mark_armed = 1;
-      device.watch_head = head;
-      device.watch_armed = 1;
-      limit = $realtime + 500.0;
-      while ((device.watch_armed || host.mark_armed) && $realtime < limit) #1;
-      check("w2e_latency_seen", !device.watch_armed && !host.mark_armed, "latency message not delivered within 500 ns");
-      latency = device.watch_armed || host.mark_armed ? 999.0 : device.watch_time - host.mark_time;
-      device.watch_armed = 0;
-      host.mark_armed = 0;
-      $display("latency trial %0d: %0.3f ns", trial, latency);
-      if (latency > worst) worst = latency;
+      real highest = 0.0;
+      real lowest = 999.0;
+      real total = 0.0;
+      for (int trial = 0; trial < LATENCY_TRIALS; trial++) begin
+        latency_trial(channels[i], codes[i], slots[i], latency);
+        if (latency > highest) highest = latency;
+        if (latency < lowest) lowest = latency;
+        total += latency;
+      end
+      $display("latency %s: worst %0.3f ns, best %0.3f ns, mean %0.3f ns over %0d trials", names[i], highest, lowest,
+               total / LATENCY_TRIALS, LATENCY_TRIALS);
+      check("w2e_latency", highest <= LATENCY_LIMIT_NS,
+            $sformatf("%s: w2e latency %0.3f ns over %0.2f ns", names[i], highest, LATENCY_LIMIT_NS));
+      if (highest > worst) worst = highest;
     end
   endtask
 
@@ -546,7 +575,6 @@ module aegaeon_fcp_tb;
 
     measure_latency(latency);
     $display("FIGURE w2e_latency_ns %0.3f", latency);
-    check("w2e_latency", latency <= 15.33, $sformatf("w2e latency %0.3f ns over 15.33 ns", latency));
 
     traffic(80);
     host.generate_depth = 12;

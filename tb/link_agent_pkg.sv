@@ -497,10 +497,11 @@ package link_agent_pkg;
                                flit.ack, flit.nak, flit.rtg, flit.credit,
                                tx_lost ? " lost" : corrupt ? " corrupt" : "", describe_flit(flit, slot_count));
         for (int s = 0; s < slot_count; s++) formats_sent[flit.format[s]] += 1;
+        // the low unit of a head holds its channel and serial, so it names the head alone
         if (mark_armed) begin
           for (int s = 0; s < slot_count; s++)
             for (int p = 0; p < 4; p++)
-              if (position_channel(flit.format[s], p) == 1 &&
+              if (position_channel(flit.format[s], p) >= 0 &&
                   flit.slot[s][32*position_unit(flit.format[s], p) +: 32] == mark_head[31:0])
                 mark_pending = 1;
         end
@@ -743,7 +744,7 @@ package link_agent_pkg;
           if (!head[0]) continue;
           count_received(c);
           heads_received++;
-          if (watch_armed && c == 1 && head[31:0] == watch_head[31:0]) begin
+          if (watch_armed && head[31:0] == watch_head[31:0]) begin
             watch_time = rx_sof_time;
             watch_armed = 0;
           end
