@@ -114,8 +114,11 @@ module msg_queue (
     dat_staged_data <= dat_wr_data;
   end
 
-  // The committed pointers are delayed by the staging cycle, so that a
-  // visible pointer never moves before the entry it covers is in the macro.
+  // The Gray pointers step with the staging registers, a writer cycle (1 ns
+  // at most) ahead of the macro write. The reader reads an entry no earlier
+  // than its third edge after the pointer moves, two reader cycles (1.78 ns
+  // at least) on, so the write is always in first. The credit side keeps the
+  // committed pointers in step with the staged entries.
   always_ff @(posedge wr_clk) begin
     if (wr_ptr_clear) begin
       hdr_wptr_aligned <= '0;
@@ -217,7 +220,7 @@ module msg_queue (
       ) write_walk (
         .clk(wr_clk),
         .clear(wr_ptr_clear),
-        .target(hdr_wptr_aligned[b][c]),
+        .target(wr_hdr_wptr[b][c]),
         .gray(write_gray)
       );
 
@@ -379,7 +382,7 @@ module msg_queue (
     ) write_walk (
       .clk(wr_clk),
       .clear(wr_ptr_clear),
-      .target(dat_wptr_aligned[d]),
+      .target(wr_dat_wptr[d]),
       .gray(write_gray)
     );
 
