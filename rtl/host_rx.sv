@@ -120,40 +120,23 @@ module host_rx
   assign low_used = beat_take & protocol_beat & format_low != FMT_EMPTY;
   assign high_used = beat_take & protocol_beat & format_high != FMT_EMPTY;
 
-  // slot delay, two stages
-  // slots leave no later than their flit's verdict, and the next flit's first
-  // slot one cycle after it
-  logic [1:0] early_valid;
-  logic [1:0][3:0] early_format;
-  logic [1:0][127:0] early_data;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      early_valid <= 2'b00;
-    end else begin
-      early_valid <= {low_used & high_used, low_used | high_used};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    early_format[0] <= low_used ? format_low : format_high;
-    early_format[1] <= format_high;
-    early_data[0] <= low_used ? in_data[127:0] : in_data[255:128];
-    early_data[1] <= in_data[255:128];
-  end
-
+  // slot register
+  // The last slots of a flit leave in the cycle of its verdict, which comes
+  // straight from the CRC compare, and the next flit's first slot a cycle
+  // later.
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_slot_valid <= 2'b00;
-      rx_slot_format <= '0;
-      rx_slot_data <= '0;
     end else begin
-      rx_slot_valid <= early_valid;
-      if (early_valid[0]) begin
-        rx_slot_format <= early_format;
-        rx_slot_data <= early_data;
-      end
+      rx_slot_valid <= {low_used & high_used, low_used | high_used};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rx_slot_format[0] <= low_used ? format_low : format_high;
+    rx_slot_format[1] <= format_high;
+    rx_slot_data[0] <= low_used ? in_data[127:0] : in_data[255:128];
+    rx_slot_data[1] <= in_data[255:128];
   end
 
   // crc terms
@@ -288,11 +271,14 @@ module host_rx
   assign rx_rtg = toggle;
   assign in_retry = retry;
 
+  // The unpacker registers the verdict itself, so it takes the compare
+  // without a register of its own here.
+  assign rx_flit_end = flit_done & head_protocol;
+  assign rx_flit_good = accept_protocol;
+
   // results
   always_ff @(posedge clk) begin
     if (rst) begin
-      rx_flit_end <= 1'b0;
-      rx_flit_good <= 1'b0;
       peer_ack_valid <= 1'b0;
       peer_ack <= 6'd0;
       peer_nak <= 1'b0;
@@ -301,8 +287,6 @@ module host_rx
       peer_crd <= '0;
       bad_flit <= 1'b0;
     end else begin
-      rx_flit_end <= flit_done & head_protocol;
-      rx_flit_good <= accept_protocol;
       peer_ack_valid <= flit_clean;
       peer_ack <= head_ack;
       peer_nak <= head_nak;
