@@ -78,9 +78,11 @@ module msg_unpack #(
   logic between;
   logic between_next;
   logic flush_ready;
+  logic seal_ready;
   logic quiet;
   logic idle;
   logic flush;
+  logic seal;
   logic hold;
   logic overran;
   logic overrun;
@@ -102,13 +104,16 @@ module msg_unpack #(
     end
   end
 
-  // partial entries are flushed only in a cycle without heads and while
+  // partial entries are flushed between flits in a cycle without heads, and
+  // sealed at the end of a good flit with its last heads, both only while
   // both skids are empty, which bounds the skid depth.
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_ready <= 1'b0;
+      seal_ready <= 1'b0;
     end else begin
-      flush_ready <= &none_next && !drain && ((rx_flit_end && rx_flit_good) || (between_next && rx_slot_valid == '0 && !rx_flit_end));
+      flush_ready <= &none_next && !drain && between_next && rx_slot_valid == '0 && !rx_flit_end;
+      seal_ready <= !drain && rx_flit_end && rx_flit_good;
     end
   end
 
@@ -117,6 +122,7 @@ module msg_unpack #(
   assign quiet = between && slot_valid == '0 && !flit_end;
   assign idle = &skid_empty;
   assign flush = flush_ready && idle && !overran;
+  assign seal = seal_ready && idle && !overran;
   assign hold = overran || draining;
   assign overrun = |channel_overrun || |line_overrun;
   assign over = |field_over;
@@ -287,6 +293,7 @@ module msg_unpack #(
       .slot_data(heads_data),
       .rptr(reader),
       .flush(flush),
+      .seal(seal),
       .hold(hold),
       .keep(keep),
       .rollback(rollback),

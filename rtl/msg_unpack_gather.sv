@@ -11,6 +11,7 @@ module msg_unpack_gather #(
   input  logic [1:0][127:0] slot_data,
   input  logic [1:0][4:0] rptr,
   input  logic flush,
+  input  logic seal,
   input  logic hold,
   input  logic keep,
   input  logic rollback,
@@ -330,11 +331,16 @@ module msg_unpack_gather #(
 
   // entries, the first to the next bank
   // a flush comes only in a cycle without heads, so it is always a first
-  // entry, and it waits while that entry is not free.
+  // entry, and it waits while that entry is not free. A seal at the end of a
+  // flit pushes the entry its last heads leave open together with them, as
+  // the first entry or behind one they complete, and waits for a later flush
+  // when they complete two.
   logic one;
   logic two;
   logic flushed;
+  logic sealed;
   logic first;
+  logic second;
   logic odd;
   logic [KEPT:0] rest;
   logic [1:0] need;
@@ -342,8 +348,10 @@ module msg_unpack_gather #(
   assign one = !draining && (undo ? one_kept : one_state);
   assign two = !draining && (undo ? two_kept : two_state);
   assign flushed = flush && !fill[0] && free_first;
-  assign first = one || flushed;
-  assign odd = (one && !two) ^ flushed;
+  assign sealed = seal && !rest[0] && !two && (one ? free_second : free_first);
+  assign first = one || flushed || sealed;
+  assign second = two || sealed && one;
+  assign odd = first ^ second;
 
   always_comb begin
     rest = '0;
@@ -354,8 +362,8 @@ module msg_unpack_gather #(
     end
   end
 
-  assign need[0] = bank ? two : first;
-  assign need[1] = bank ? first : two;
+  assign need[0] = bank ? second : first;
+  assign need[1] = bank ? first : second;
   assign push = need & free & {2{!hold}};
 
   // overrun check
@@ -366,7 +374,7 @@ module msg_unpack_gather #(
   logic bank_next;
   logic [1:0][4:0] pointer_next;
 
-  assign fill_next = flushed ? (KEPT + 1)'(1) : rest;
+  assign fill_next = flushed || sealed ? (KEPT + 1)'(1) : rest;
   assign bank_next = bank ^ odd;
   assign pointer_next[0] = need[0] ? step(pointer[0]) : pointer[0];
   assign pointer_next[1] = need[1] ? step(pointer[1]) : pointer[1];

@@ -5,8 +5,10 @@
 
 // Every header 0 head that the packer takes in must find every header 1 head that arrived ahead of it
 // already chosen for a slot, whether its tag let it go or the response idle count did. The unpacker's tags
-// are recorded in full width as the request rows are written, and the heads chosen are counted in full
-// width on the reader side, so a tag that wrapped past 128 is still judged exactly.
+// are taken in full width as the request rows are written and recorded once a committed write pointer
+// covers the row, and the heads chosen are counted in full width on the reader side, so a tag that wrapped
+// past 128 is still judged exactly. A rolled back flit can write a free row that no pointer covers, and a
+// duplicate of a flit already taken carries its heads again with later tags, so its row is never recorded.
 module snoop_release_check #(
   parameter string NAME = ""
 ) (
@@ -17,6 +19,7 @@ module snoop_release_check #(
   input logic [1:0]        wr_en,
   input logic [1:0][5:0]   wr_row,
   input logic [1:0][127:0] wr_data,
+  input logic [1:0][4:0]   req_wptr,
   input logic              read_clk,
   input logic              read_rst,
   input logic              read_clear,
@@ -35,14 +38,25 @@ module snoop_release_check #(
   // writer side
   // A tag is unwrapped to the value nearest the count, from 64 ahead of it to 191 behind, because a
   // rolled back flit can still write its entry after the count has gone back.
+  localparam int REQ_ROWS = channel_rows(CH_REQ);
+
   longint counted;
   logic [7:0] responses_last;
   bit cleared_last;
   longint tags [logic [54:0]];
+  logic [1:0][4:0] covered;
+  bit row_head [2][REQ_ROWS][2];
+  logic [54:0] row_key [2][REQ_ROWS][2];
+  longint row_tag [2][REQ_ROWS][2];
 
   function automatic longint unwrap(input logic [7:0] tag);
     return counted + 64 - longint'(8'(responses_last - tag + 8'd64));
   endfunction
+
+  initial begin
+    foreach (row_head[b, r, h]) row_head[b][r][h] = 0;
+    covered = '0;
+  end
 
   always @(negedge write_clk) begin
     if (cleared_last) begin
@@ -52,12 +66,35 @@ module snoop_release_check #(
     end
     responses_last = responses;
     cleared_last = write_rst || write_clear;
+
+    // rows first, since a pointer covers its row in the cycle it is written
     for (int b = 0; b < 2; b++) begin
-      if (wr_en[b] && int'(wr_row[b]) >= channel_base(CH_REQ) && int'(wr_row[b]) < channel_base(CH_REQ) + channel_rows(CH_REQ)) begin
-        if (wr_data[b][0]) tags[wr_data[b][55:1]] = unwrap(wr_data[b][63:56]);
-        if (wr_data[b][64]) tags[wr_data[b][119:65]] = unwrap(wr_data[b][127:120]);
+      if (wr_en[b] && int'(wr_row[b]) >= channel_base(CH_REQ) && int'(wr_row[b]) < channel_base(CH_REQ) + REQ_ROWS) begin
+        int r;
+        r = int'(wr_row[b]) - channel_base(CH_REQ);
+        for (int h = 0; h < 2; h++) begin
+          row_head[b][r][h] = wr_data[b][64 * h];
+          row_key[b][r][h] = wr_data[b][64 * h + 1 +: 55];
+          row_tag[b][r][h] = unwrap(wr_data[b][64 * h + 56 +: 8]);
+        end
       end
     end
+
+    // a pointer clear empties the queue, and the pointers read zero once it is over
+    for (int b = 0; b < 2; b++) begin
+      int steps;
+      steps = 0;
+      while (!write_clear && covered[b] != req_wptr[b] && steps < 2 * REQ_ROWS) begin
+        int r;
+        r = int'(covered[b]) >= REQ_ROWS ? int'(covered[b]) - REQ_ROWS : int'(covered[b]);
+        for (int h = 0; h < 2; h++) begin
+          if (row_head[b][r][h]) tags[row_key[b][r][h]] = row_tag[b][r][h];
+        end
+        covered[b] = covered[b] == 5'(2 * REQ_ROWS - 1) ? 5'd0 : covered[b] + 5'd1;
+        steps++;
+      end
+    end
+    if (write_clear) covered = '0;
   end
 
   // reader side
@@ -265,6 +302,7 @@ bind aegaeon_fcp snoop_release_check #(.NAME("w2e")) w2e_snoop_release_check (
   .wr_en(u_w2e_unpack.hdr_wr_en),
   .wr_row(u_w2e_unpack.hdr_wr_row),
   .wr_data(u_w2e_unpack.hdr_wr_data),
+  .req_wptr({u_w2e_unpack.hdr_wptr[1][0], u_w2e_unpack.hdr_wptr[0][0]}),
   .read_clk(u_w2e_pack.window.clk),
   .read_rst(u_w2e_pack.window.rst),
   .read_clear(u_w2e_pack.window.ptr_clear),
@@ -286,6 +324,7 @@ bind aegaeon_fcp snoop_release_check #(.NAME("e2w")) e2w_snoop_release_check (
   .wr_en(u_e2w_unpack.hdr_wr_en),
   .wr_row(u_e2w_unpack.hdr_wr_row),
   .wr_data(u_e2w_unpack.hdr_wr_data),
+  .req_wptr({u_e2w_unpack.hdr_wptr[1][0], u_e2w_unpack.hdr_wptr[0][0]}),
   .read_clk(u_e2w_pack.window.clk),
   .read_rst(u_e2w_pack.window.rst),
   .read_clear(u_e2w_pack.window.ptr_clear),

@@ -656,8 +656,9 @@ module e2w_credit
       assert (!u_dev_handshake.clear_for_peer || u_dev_handshake.state != 2'd2 || (u_dev_handshake.drain_count == '0 && u_dev_handshake.credit_owed));
       assert (u_sw_handshake.state != 2'd0 || u_sw_handshake.hold_age >= 4'd3 || 4'(run_age) >= u_sw_handshake.hold_age);
       assert (u_sw_handshake.state != 2'd0 || u_sw_handshake.hold_age < 4'd3 || run_age == 2'd3);
-      assert (u_dev_handshake.state != 2'd3 || (u_unpack.draining && !u_unpack.flush_ready));
-      assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count == '0 || (u_unpack.draining && !u_unpack.flush_ready));
+      assert (u_dev_handshake.state != 2'd3 || (u_unpack.draining && !u_unpack.flush_ready && !u_unpack.seal_ready));
+      assert (u_dev_handshake.state != 2'd2 || u_dev_handshake.drain_count == '0
+              || (u_unpack.draining && !u_unpack.flush_ready && !u_unpack.seal_ready));
     end
   end
 
@@ -748,7 +749,7 @@ module e2w_credit
 
   always_comb begin
     if (power_count >= 6'd19 && u_dev_handshake.state == 2'd2 && u_dev_handshake.drain_count == '0 && u_dev_handshake.credit_owed) begin
-      assert (&fresh && !u_unpack.flush_ready && !u_unpack.rollback_late);
+      assert (&fresh && !u_unpack.flush_ready && !u_unpack.seal_ready && !u_unpack.rollback_late);
     end
   end
 
