@@ -96,6 +96,7 @@ module msg_pack
   logic [2:0] rows_ready;
   logic [2:0] rows_ready_next;
   logic [2:0] rows_issued_next;
+  logic [1:0] line_ahead;
   logic rows_busy;
 
   msg_pack_rows #(
@@ -110,6 +111,7 @@ module msg_pack
     .claim_valid(claim_valid),
     .claim_upper(claim_upper),
     .claim_lines(claim_lines),
+    .dat_wptr(dat_wptr),
     .dat_rd_en(dat_rd_en),
     .dat_rd_row(dat_rd_row),
     .dat_rd_data(dat_rd_data),
@@ -120,6 +122,7 @@ module msg_pack
     .rows_ready(rows_ready),
     .rows_ready_next(rows_ready_next),
     .rows_issued_next(rows_issued_next),
+    .line_ahead(line_ahead),
     .busy(rows_busy)
   );
 
@@ -150,6 +153,7 @@ module msg_pack
     .rows_ready(rows_ready),
     .rows_ready_next(rows_ready_next),
     .rows_issued_next(rows_issued_next),
+    .line_ahead(line_ahead),
     .lanes(lanes),
     .kind_next(kind_next),
     .sel_kind(sel_kind),

@@ -17,6 +17,7 @@ module msg_pack_choose
   input  logic [2:0]                            rows_ready,
   input  logic [2:0]                            rows_ready_next,
   input  logic [2:0]                            rows_issued_next,
+  input  logic [1:0]                            line_ahead,
   input  logic [1:0]                            lanes,
   output logic [1:0][1:0]                       kind_next,
   output logic [1:0][1:0]                       sel_kind,
@@ -97,16 +98,19 @@ module msg_pack_choose
   logic [4:0] has_first;
   logic [4:0] has_second;
   logic front_valid;
+  logic [1:0] front_line;
   logic [2:0] front_left;
 
   always_comb begin
     front_valid = 1'b0;
+    front_line = 2'b00;
     front_left = 3'd0;
     for (int p = 0; p < ENTRIES; p++) begin
       first_place[p] = win_valid[p] & win_first[p] & (!(win_channel[p][2] | win_channel[p][4]) | win_front[p]);
       second_place[p] = win_valid[p] & win_second[p] & !(win_channel[p][2] | win_channel[p][4]);
       if (win_valid[p] & win_front[p] & |(win_channel[p] & DATA)) begin
         front_valid = 1'b1;
+        front_line = front_line | {win_channel[p][4], win_channel[p][2]};
         front_left = front_left | win_left[p];
       end
     end
@@ -122,7 +126,10 @@ module msg_pack_choose
 
   // A data head waits until its first line is ready and the rows of the
   // rest are already read, so its data slots can follow without a gap. A
-  // head slot in lane 1 needs the fourth row of two lines a cycle later.
+  // head slot in lane 1 needs the fourth row of two lines a cycle later. A
+  // line read ahead of its claim needs only both its rows read, since they
+  // land before its quarters leave. It can only be the front data head's,
+  // when the channels match.
   logic line_one;
   logic line_two;
   logic line_two_late;
@@ -132,7 +139,7 @@ module msg_pack_choose
   logic [2:0] data_heads_a;
   logic [2:0] data_heads_b;
 
-  assign line_one = front_valid & ready_one & issued_one;
+  assign line_one = front_valid & ready_one & issued_one | (front_line & line_ahead) != 2'b00;
   assign line_two = line_one & front_left >= 3'd2 & issued_two;
   assign line_two_late = line_one & front_left >= 3'd2 & issued_late;
   assign ready_quarters = {rows_ready, 1'b0} - quarter;

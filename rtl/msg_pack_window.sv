@@ -204,12 +204,28 @@ module msg_pack_window
     budget[1] = planned + 4'd2 <= 4'(ENTRIES);
   end
 
+  // A data head is read only with a line in the queue beyond the charge,
+  // from the count a cycle old, because a gate a further cycle back would
+  // hold the first head of a line that crossed just ahead of it.
+  logic [4:0] lines_found;
+
+  always_comb begin
+    lines_found = '1;
+    for (int d = 0; d < 2; d++) begin
+      for (int k = 0; k <= 8; k++) begin
+        if (charge[2 + 2 * d] == 4'(k)) begin
+          lines_found[2 + 2 * d] = waiting_ge[d][k + 1];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 5; c++) begin
       next_bank[c] = issue_ptr[0][c] != issue_ptr[1][c];
       pend_one[c] = !pointer_at(hdr_whit[next_bank[c]][c], hdr_wpos[next_bank[c]][c], issue_ptr[next_bank[c]][c]);
       pend_two[c] = !pointer_at(hdr_whit[!next_bank[c]][c], hdr_wpos[!next_bank[c]][c], issue_ptr[!next_bank[c]][c]);
-      eligible[c] = pend_one[c] & allow[c] & !drain & !rewind[c];
+      eligible[c] = pend_one[c] & allow[c] & lines_found[c] & !drain & !rewind[c];
     end
   end
 
@@ -807,7 +823,7 @@ module msg_pack_window
       for (int d = 0; d < 2; d++) begin
         for (int k = 0; k <= 8; k++) begin
           if (charge[2 + 2 * d] == 4'(k)) begin
-            allow[2 + 2 * d] <= spare_ge[2 + 2 * d][k + 1] & spare_lines_ge[d][k + 1] & waiting_ge[d][k + 1];
+            allow[2 + 2 * d] <= spare_ge[2 + 2 * d][k + 1] & spare_lines_ge[d][k + 1];
           end
         end
       end
