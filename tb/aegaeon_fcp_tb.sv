@@ -509,8 +509,8 @@ module aegaeon_fcp_tb;
 
   // W2E latency at rest, from the sw_clk edge that takes the last beat of a west flit to the dev_clk edge
   // that presents the first beat of the east flit carrying its message. Each trial starts at a random
-  // time within 16 ns, the period over which the sw_clk edges meet every phase of dev_clk and of the east
-  // link's two-cycle flit.
+  // time within 64 ns, over which the sw_clk edges meet every phase of dev_clk, of the east link's
+  // two-cycle flit and of its idle control flit.
   localparam real LATENCY_LIMIT_NS = 15.33;
   localparam int LATENCY_TRIALS = 150;
 
@@ -519,7 +519,7 @@ module aegaeon_fcp_tb;
     logic [63:0] head;
     realtime limit;
     settle(3000.0, "settle_latency");
-    #(random_below(16000) / 1000.0);
+    #(random_below(64000) / 1000.0);
     @(negedge sw_clk);
     for (int s = 1; s < slot; s++) codes.push_back(FMT_EMPTY);
     codes.push_back(code);
