@@ -286,6 +286,7 @@ module msg_unpack_gather #(
   logic second_kept;
   logic one_state;
   logic two_state;
+  logic open_state;
   logic one_kept;
   logic two_kept;
   logic undo;
@@ -332,15 +333,15 @@ module msg_unpack_gather #(
   // entries, the first to the next bank
   // a flush comes only in a cycle without heads, so it is always a first
   // entry, and it waits while that entry is not free. A seal at the end of a
-  // flit pushes the entry its last heads leave open together with them, as
-  // the first entry or behind one they complete, and waits for a later flush
-  // when they complete two.
+  // flit pushes the entry that its last heads leave open together with them,
+  // also as a first entry, and heads that complete an entry leave their rest
+  // to a later flush. The open flag takes no roll back copy, because a seal
+  // never falls in the cycle after a flit end.
   logic one;
   logic two;
   logic flushed;
   logic sealed;
   logic first;
-  logic second;
   logic odd;
   logic [KEPT:0] rest;
   logic [1:0] need;
@@ -348,10 +349,9 @@ module msg_unpack_gather #(
   assign one = !draining && (undo ? one_kept : one_state);
   assign two = !draining && (undo ? two_kept : two_state);
   assign flushed = flush && !fill[0] && free_first;
-  assign sealed = seal && !rest[0] && !two && (one ? free_second : free_first);
+  assign sealed = seal && open_state && !one && free_first;
   assign first = one || flushed || sealed;
-  assign second = two || sealed && one;
-  assign odd = first ^ second;
+  assign odd = (one && !two) ^ (flushed || sealed);
 
   always_comb begin
     rest = '0;
@@ -362,8 +362,8 @@ module msg_unpack_gather #(
     end
   end
 
-  assign need[0] = bank ? second : first;
-  assign need[1] = bank ? first : second;
+  assign need[0] = bank ? two : first;
+  assign need[1] = bank ? first : two;
   assign push = need & free & {2{!hold}};
 
   // overrun check
@@ -388,15 +388,23 @@ module msg_unpack_gather #(
   assign fill_state_next = clear ? (KEPT + 1)'(1) : fill_next;
   assign fill_kept_next = clear ? (KEPT + 1)'(1) : (copy ? fill_state : fill_kept);
 
+  logic [KEPT:0] open_after;
+
+  for (genvar f = 0; f <= KEPT; f++) begin : by_fill_open
+    assign open_after[f] = !found_rest[f][0];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       one_state <= 1'b0;
       two_state <= 1'b0;
+      open_state <= 1'b0;
       one_kept <= 1'b0;
       two_kept <= 1'b0;
     end else begin
       one_state <= (fill_state_next & found_one) != '0;
       two_state <= (fill_state_next & found_two) != '0;
+      open_state <= (fill_state_next & open_after) != '0;
       one_kept <= (fill_kept_next & found_one) != '0;
       two_kept <= (fill_kept_next & found_two) != '0;
     end
