@@ -280,7 +280,9 @@ the channel mouths were found adequate, and the mode legs of each tree were foun
        met only when the synchronizer and the flit boundary fall well, and six trials need not find the worst
        phase.
      - high
-     - Open. The bench holds the measured latency to the limit (14.619 ns on the bench's seed, 15.169 ns worst
-       over workload seeds 1 to 500), but no run sweeps the phase between the link clocks in fine steps, and
-       removing two sw_clk stages is an RTL change that has not been made.
-     - ``FIGURE w2e_latency_ns`` of the workload run and ``make seed-sweep``; a phase sweep is not yet run
+     - Three sw_clk stages and the data head's wait are gone, as the plan's Latency section describes. The
+       verdict enters the unpacker from the compare, the entry that a flit's last heads leave open is sealed
+       with them, the Gray pointer steps with the staging register, and the packer reads a line ahead of its
+       head's claim. The table adds to 5 sw_clk and 9 dev_clk cycles, 13.44 ns.
+     - ``workload``: 150 trials at random phase of each of a head in slot 14, a head in slot 1, an M2S RwD
+       and an H2D data message first, each case held to 15.33 ns (worst 13.549 ns)

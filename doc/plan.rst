@@ -345,9 +345,9 @@ the idle count, against full-width counts, and find none ahead of an earlier res
 Latency
 -------
 
-The W2E latency is counted from the last beat of a 256-byte flit at the west pins to the first beat of the
-first 68-byte flit that carries its first message, with empty queues and credits in hand. Its limit is
-6 sw_clk plus 10 dev_clk cycles, 15.33 ns.
+The W2E latency is counted from the sw_clk edge that takes the last beat of a 256-byte flit at the west pins
+to the dev_clk edge that presents the first beat of the first 68-byte flit that carries its first message,
+with empty queues and credits in hand. Its limit is 6 sw_clk plus 10 dev_clk cycles, 15.33 ns.
 
 .. list-table::
    :header-rows: 1
@@ -355,37 +355,60 @@ first 68-byte flit that carries its first message, with empty queues and credits
    * - stage
      - sw_clk
      - dev_clk
-   * - ``host_rx``: input register, CRC data term, CRC compare and accept
-     - 3
+   * - ``host_rx``: CRC term of the last beat, slot register
+     - 1
      -
-   * - ``msg_unpack``: last write and commit of the write pointer
-     - 3
+   * - ``msg_unpack``: slot and verdict register, gather
+     - 1
      -
-   * - ``msg_queue``: write alignment and Gray pointer register
+   * - ``msg_unpack``: skid place and write register, with the committed write pointer
      - 2
      -
-   * - two-flop synchronizer
+   * - ``msg_queue``: staging register and Gray pointer register
+     - 1
+     -
+   * - two-flop synchronizer, the first flop up to a cycle after the pointer moves
      -
      - 2
-   * - ``msg_pack``: bank read, read register, head selection and slot register
+   * - ``msg_pack``: bank read, read register, window and slot register
      -
      - 4
-   * - ``dev_tx``: flit header, CRC-16 term and output register
+   * - ``dev_tx``: gather, flit register and output register
      -
      - 3
-   * - wait for the next two-cycle flit boundary, at most
-     -
-     - 1
    * - total
-     - 8
-     - 10
+     - 5
+     - 9
 
-The stage counts add to 8 sw_clk and 10 dev_clk cycles, 17.1 ns, if every stage and the flit boundary fall
-at their worst. That is two sw_clk cycles more than the budget of 6 sw_clk and 10 dev_clk, because the CRC
-verdict, the unpacker's rollback from a registered copy and the write alignment in the queue each took a
-cycle. In practice the synchronizer sees the pointer on the first dev_clk edge after it settles and the
-flit boundary is often already there, so the bench measures the latency directly (``FIGURE
-w2e_latency_ns``, the worst of six trials) and holds it to the limit.
+The stages add to 5 sw_clk and 9 dev_clk cycles, 13.44 ns when the synchronizer falls at its worst.
+
+The CRC verdict goes from the compare in ``host_rx`` straight into the unpacker's verdict register, which
+also takes the flit's last slots. At the end of a good flit each header channel seals the entry that its last
+heads leave open and pushes it with them, so a head in the last general slot is written as soon as one in
+the first. A partial entry that cannot be sealed (the skids hold entries, or the last heads complete an
+entry) waits for the flush between flits. The Gray pointer steps with the staging register, one writer cycle
+(1 ns at most) ahead of the macro write. The reader reads the entry no earlier than two of its own cycles
+after the pointer moves (1.78 ns at least), so the row is always written first.
+
+On the east link a control or empty flit starts only while no slot is on its way, and it ends before the
+flit register loads, so at rest the first flit never waits for one.
+
+A data message's line is committed with its flit, so its write pointer moves no later than its head's, and
+a sw_clk cycle earlier when the head's entry is sealed or flushed. While no line is claimed or held, the
+packer's rows unit reads the next line that the queue shows ahead of its claim. A data head of that channel
+at the front of the window is sent once both rows of the line are read, because they land before its
+quarters leave. The claim of the head then takes the line over, and a claim of the other data channel drops
+it. The window reads a data head only when the line count of the previous cycle shows its line, so the head
+is read a dev_clk cycle later when both pointers reach the reader at the same edge. That happens when the
+head's entry was full before the flit ended, whose pointer then moves a sw_clk cycle sooner, or when the
+head's pointer moved less than 0.11 ns before that edge, so a data message takes 13.56 ns at most.
+
+The workload run measures the latency through the ports. At rest, the host sends 150 flits in each of four
+cases: an H2D Rsp head alone in general slot 14, the same head in slot 1, an M2S RwD head in slot 1 with its
+line in slots 2 to 5, and an H2D data head in slot 1 with its line. Each flit starts at a random time within
+64 ns, which covers every phase of dev_clk against sw_clk, of the east link's two-cycle flit and of its idle
+control flit. A case fails when any of its trials exceeds 15.33 ns, and the worst trial of all is reported as
+``FIGURE w2e_latency_ns``.
 
 Clock insertion
 ---------------

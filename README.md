@@ -38,7 +38,7 @@ where the table names them.
 |---|---|---|---|---|
 | bench | every run passes | 12 of 12 runs, 18 of 18 items | `make test`, commits fed3b50, 4b14162, 3f64f90 | met |
 | west and east throughput | 8.0 sw_clk and 2.0 dev_clk cycles per flit | 8.000 and 2.000 on the bench's seed; 14 of workload seeds 1 to 500 miss one of them (8.083 to 8.250, 2.025 to 2.050) | workload run, `make seed-sweep`, commits a99b262 and 3f64f90 | met on the bench's seed, open over seeds |
-| W2E latency | 15.33 ns | 14.619 ns, 15.169 ns worst over seeds 1 to 500 | the same | met |
+| W2E latency | 15.33 ns | 13.549 ns worst over 600 trials at random phase (a head in slot 14, in slot 1, M2S RwD and H2D data first) | workload run, commits 7066564 and ce01fe7 | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commits fed3b50, 743cf49, 3f64f90 | met |
 | coverage | 90% of lines and branches | 99.2% and 98.1% (4b14162), 99.3% and 98.2% (3f64f90) | `make coverage` | met |
 | internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commit 3f64f90 | met |
@@ -71,8 +71,6 @@ where the table names them.
   `make views` was tested only on placed and tree databases with placement parasitics.
 - Placed sw_clk timing misses its target by 18 ps on timing-driven placement (run 50, -62.0 ps in the E2W
   packer), and dev_clk loses 143 ps from placement to the first route there.
-- The latency stage table sums to 17.1 ns at its worst against 15.33 ns, and no run sweeps the phase
-  between the link clocks (review row G5).
 - The snoop idle release assumes that a response reaches the queue within 32 cycles (`snoop_idle_release`).
 - The register gate's last capture pulse can end at 30 ns, the end of the 3-cycle scan_en hold, when scan_en
   changes at an unfavourable phase.
