@@ -1286,6 +1286,25 @@ module aegaeon_fcp_tb;
     settle(4000.0, "settle_snoop");
   endtask
 
+  // A response stays open in the gather past the end of its flit when the write skid still holds entries at
+  // the end, here three full entries completed by slots 12 and 13, two of them in one bank. The requests
+  // behind the response commit with the flit, and a second flit of the same kind keeps the response open
+  // until the queue falls quiet, so the requests must wait for it. The case runs at random phases between
+  // the clocks, since the reader retries a held request every few cycles.
+  task automatic snoop_behind_open(input link_agent sender);
+    logic [3:0] gap [$];
+    for (int s = 0; s < 8; s++) gap.push_back(FMT_EMPTY);
+    settle(4000.0, "settle_snoop");
+    #(random_below(16000) / 1000.0);
+    edge_of(sender);
+    sender.force_flit({FMT_S1X4, FMT_R0R0, FMT_R0R3, gap, FMT_R0R3, FMT_R0R0});
+    sender.force_flit({FMT_R0R3, FMT_EMPTY, FMT_EMPTY, gap, FMT_R0R3, FMT_R0R0});
+    sender.enqueue(1, 1);
+    sender.enqueue(0, 10);
+    sender.enqueue(3, 4);
+    settle(4000.0, "settle_snoop");
+  endtask
+
   // A request that waits for header 0 credits while more than 128 responses pass it reads as ahead of them
   // by its 8-bit tag, and leaves only once the response channel has been idle.
   task automatic snoop_after_wrap(input link_agent sender, input link_agent receiver);
@@ -1350,6 +1369,7 @@ module aegaeon_fcp_tb;
     settle(6000.0, "settle_cache");
     snoop_after_wrap(host, device);
     snoop_after_wrap(device, host);
+    repeat (16) snoop_behind_open(host);
     check_counters(0, 0);
   endtask
 

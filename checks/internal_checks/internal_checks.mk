@@ -40,8 +40,9 @@ endef
 
 # The w2e packer alone has its idle count cut from 32 cycles to 0, so a header 0 head can leave ahead of
 # earlier responses. Both packers are one module, so the count becomes a parameter that only u_w2e_pack
-# overrides. A cut to 1 or 2 cycles lets no w2e head leave early in any bench run. The host reset run shows
-# the cut to 0 during bring-up, before its reset.
+# overrides. The count then overshoots its compare and releases for a single cycle after each pointer move.
+# The cache run shows it where a response stays open past the end of its flit while the requests behind it
+# commit, in the case that meets that cycle at one of its phases.
 w2e_short_idle_edits := \
 	rtl/msg_pack_window.sv "parameter int ENTRIES = [0-9]+" "\g<0>, parameter logic [5:0] QUIET = 6'd32" \
 	rtl/msg_pack_window.sv "RSP_QUIET = 6'd[0-9]+;" "RSP_QUIET = QUIET;" \
@@ -64,8 +65,8 @@ bank_read_stuck_edits := rtl/msg_queue.sv "\.rd_en\(hdr_rd_en\[b\]\)" ".rd_en(b 
 
 # The packer window compares its issue pointers with the first two of the three prepared write pointer positions
 # only, so a write pointer sampled at the third position reads as different from an issue pointer equal to it.
-# Its pend_check assertions compare the result with that of the selected value; the device reset run reaches
-# the case in the e2w packer.
+# Its pend_check assertions compare the result with that of the selected value; the host reset run reaches
+# the case in the w2e packer.
 pend_two_steps_edits := \
 	rtl/msg_pack_window.sv "for \(int k = 0; k < 3; k\+\+\) begin(\s+at = at)" "for (int k = 0; k < 2; k++) begin\1"
 
@@ -78,9 +79,9 @@ drain_count_edits := rtl/msg_unpack.sv "responses \+ 8'\(gathered\[CH_RSP\]\)" "
 tag_always_clear_edits := rtl/msg_pack_window.sv "return !mark \| !\(top \^ tag\[7\] \^ borrow\);" "return 1'b1;"
 
 internal-checks-negative:
-	$(call internal_negative,w2e_short_idle,$(w2e_short_idle_edits),+test=sw_reset +seed=2,w2e snoop release check)
+	$(call internal_negative,w2e_short_idle,$(w2e_short_idle_edits),+test=cache,w2e snoop release check)
 	$(call internal_negative,e2w_short_idle,$(e2w_short_idle_edits),+test=cache,e2w snoop release check)
 	$(call internal_negative,bank_read_stuck,$(bank_read_stuck_edits),+test=workload,e2w bank read check)
-	$(call internal_negative,pend_two_steps,$(pend_two_steps_edits),+test=dev_reset +seed=4,pend check)
+	$(call internal_negative,pend_two_steps,$(pend_two_steps_edits),+test=sw_reset +seed=2,pend check)
 	$(call internal_negative,drain_count,$(drain_count_edits),+test=sw_reset +seed=2,e2w response count check)
 	$(call internal_negative,tag_always_clear,$(tag_always_clear_edits),+test=cache,w2e snoop release check)
