@@ -11,6 +11,7 @@ module msg_unpack_gather #(
   input  logic [1:0][127:0] slot_data,
   input  logic [1:0][4:0] rptr,
   input  logic flush,
+  input  logic seal,
   input  logic hold,
   input  logic keep,
   input  logic rollback,
@@ -288,6 +289,7 @@ module msg_unpack_gather #(
   logic second_kept;
   logic one_state;
   logic two_state;
+  logic open_state;
   logic one_kept;
   logic two_kept;
   logic undo;
@@ -333,10 +335,15 @@ module msg_unpack_gather #(
 
   // entries, the first to the next bank
   // a flush comes only in a cycle without heads, so it is always a first
-  // entry, and it waits while that entry is not free.
+  // entry, and it waits while that entry is not free. A seal at the end of a
+  // flit pushes the entry that its last heads leave open together with them,
+  // also as a first entry, and heads that complete an entry leave their rest
+  // to a later flush. The open flag takes no roll back copy, because a seal
+  // never falls in the cycle after a flit end.
   logic one;
   logic two;
   logic flushed;
+  logic sealed;
   logic first;
   logic odd;
   logic [KEPT:0] rest;
@@ -345,8 +352,9 @@ module msg_unpack_gather #(
   assign one = !draining && (undo ? one_kept : one_state);
   assign two = !draining && (undo ? two_kept : two_state);
   assign flushed = flush && !fill[0] && free_first;
-  assign first = one || flushed;
-  assign odd = (one && !two) ^ flushed;
+  assign sealed = seal && open_state && !one && free_first;
+  assign first = one || flushed || sealed;
+  assign odd = (one && !two) ^ (flushed || sealed);
 
   always_comb begin
     rest = '0;
@@ -369,7 +377,7 @@ module msg_unpack_gather #(
   logic bank_next;
   logic [1:0][4:0] pointer_next;
 
-  assign fill_next = flushed ? (KEPT + 1)'(1) : rest;
+  assign fill_next = flushed || sealed ? (KEPT + 1)'(1) : rest;
   assign bank_next = bank ^ odd;
   assign pointer_next[0] = need[0] ? step(pointer[0]) : pointer[0];
   assign pointer_next[1] = need[1] ? step(pointer[1]) : pointer[1];
@@ -383,15 +391,23 @@ module msg_unpack_gather #(
   assign fill_state_next = clear ? (KEPT + 1)'(1) : fill_next;
   assign fill_kept_next = clear ? (KEPT + 1)'(1) : (copy ? fill_state : fill_kept);
 
+  logic [KEPT:0] open_after;
+
+  for (genvar f = 0; f <= KEPT; f++) begin : by_fill_open
+    assign open_after[f] = !found_rest[f][0];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       one_state <= 1'b0;
       two_state <= 1'b0;
+      open_state <= 1'b0;
       one_kept <= 1'b0;
       two_kept <= 1'b0;
     end else begin
       one_state <= (fill_state_next & found_one) != '0;
       two_state <= (fill_state_next & found_two) != '0;
+      open_state <= (fill_state_next & open_after) != '0;
       one_kept <= (fill_kept_next & found_one) != '0;
       two_kept <= (fill_kept_next & found_two) != '0;
     end
