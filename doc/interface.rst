@@ -446,8 +446,8 @@ request is repeated 256 cycles after the last one while retry lasts. Retry ends,
 expected protocol flit is accepted.
 
 Control flits. When there is no protocol flit to send, a control flit is sent if the expected number, the
-nak state or the replay toggle has changed since the last flit sent, or if 64 cycles have passed since the last
-flit. A control flit carries zero in its credit fields, because it is never replayed and credits in it would
+nak state or the replay toggle has changed since the last flit sent, or if 64 cycles have passed since the first
+beat of the last flit sent, which on the west link is the last flit sent other than a replayed one. A control flit carries zero in its credit fields, because it is never replayed and credits in it would
 be lost with it. When credits are waiting to be returned and nothing else is waiting, a protocol flit with every slot empty
 is sent to carry them, as soon as some field reaches the threshold in ``CRD_THRESHOLD`` or 64 cycles after
 the first beat of the last flit sent before the oldest of them was freed. Control flits sent in the meantime
