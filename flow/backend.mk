@@ -21,8 +21,16 @@ $(FLOW_BUILD)/7_cts.odb: $(FLOW_HASH)/7_cts
 	$(call run,7_cts,$(call limited,7_cts) $(OPENROAD) flow/cts.tcl)
 	$(call run,7_cts_shift,$(call limited,7_cts_shift) $(OPENROAD_PYTHON) flow/shift_mode.py $(FLOW_BUILD)/7_cts_tree.odb $@)
 
-# global route, repair on its parasitics, antennas
-$(FLOW_HASH)/8_grt: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/run_limited.py constraints/func.sdc $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+# each mode's constraints with the port budgets chosen on a stage's input database, for the stages that time
+# every mode in one session
+define mode_sdc_rule
+$(FLOW_BUILD)/sdc/$(1)_$(2).sdc: $(FLOW_BUILD)/$(1).odb constraints/$(2).sdc flow/mode_sdc.tcl $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS)
+	$$(call run,sdc_$(1)_$(2),env MODE=$(2) MODE_ODB=$$< MODE_SDC=$$@ $(OPENROAD) flow/mode_sdc.tcl)
+endef
+$(foreach stage,7_cts 9_drt,$(foreach mode,$(FLOW_MODES),$(eval $(call mode_sdc_rule,$(stage),$(mode)))))
+
+# global route, repair on its parasitics in every mode, antennas
+$(FLOW_HASH)/8_grt: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/scenes.tcl flow/run_limited.py $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/sdc/7_cts_$(mode).sdc) $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/8_grt.odb: $(FLOW_HASH)/8_grt
 	$(call run,8_grt,$(call limited,8_grt) $(OPENROAD) flow/global_route.tcl)
@@ -53,7 +61,7 @@ $(FLOW_BUILD)/9_drt.odb: $(FLOW_HASH)/9_drt
 
 # The last violations are repaired on the routed database, with parasitics extracted from its wires, and
 # only the nets of new, moved or resized cells are routed again.
-$(FLOW_HASH)/9_eco: $(FLOW_BUILD)/9_drt.odb flow/eco.tcl flow/run_limited.py constraints/func.sdc $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/9_eco: $(FLOW_BUILD)/9_drt.odb flow/eco.tcl flow/scenes.tcl flow/run_limited.py $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/sdc/9_drt_$(mode).sdc) $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_HASH)/9_eco
 	$(call run,9_eco,$(call limited,9_eco) $(OPENROAD) flow/eco.tcl)

@@ -6,41 +6,28 @@ set platform_rules $platform/rcx_patterns.rules
 
 read_db $build_dir/9_drt.odb
 suppress_message STA 1212
-define_corners slow fast
-foreach lib [kit_libs SS] {
-    read_liberty -corner slow $lib
-}
-foreach lib [kit_libs FF] {
-    read_liberty -corner fast $lib
-}
-source $platform/setRC.tcl
+set mode_constraints $build_dir/sdc/9_drt
+source flow/scenes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
-# The routed wires are extracted afresh for each round, and both corners read the same parasitics, as
+# The routed wires are extracted afresh for each round, and every scene reads the same parasitics, as
 # the platform has one set of extraction rules.
 proc extract {name} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_rules
     write_spef $::build_dir/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::build_dir/$name.spef
+    foreach mode $::flow_modes {
+        foreach corner $::flow_corners {
+            read_spef -corner ${mode}_$corner $::build_dir/$name.spef
+        }
     }
 }
 
 proc figures {} {
-    set lines {}
-    foreach group [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        set slacks {}
-        foreach {side corner} {max slow min fast} {
-            set path [find_timing_paths -path_group $group -path_delay $side -corner $corner -group_path_count 1]
-            lappend slacks [expr {[llength $path] ? [format %.1f [sta::time_sta_ui [[lindex $path 0] slack]]] : "-"}]
-        }
-        lappend lines [format "%-10s setup SS %10s ps, hold FF %10s ps" $group {*}$slacks]
-    }
+    set lines [scene_slacks]
+    lappend lines {*}[scene_hold]
     lappend lines "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
     return $lines
 }
@@ -58,6 +45,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 0 -skip_last_gasp
+# hold in every mode, as at global route
 repair_timing -hold -hold_margin 0 -max_buffer_percent 2
 # the keep-out and the pin channels have no rows, so buffers dropped there need a long reach
 detailed_placement -max_displacement {100 100}
@@ -104,7 +92,7 @@ set after [figures]
 set report [open $reports/9_eco.txt w]
 puts $report "ECO on 9_drt.odb: [dict size $touched] nets rerouted, $violations violations in the router's count"
 puts $report ""
-puts $report "before, extracted parasitics"
+puts $report "before, every mode, 5% OCV, extracted parasitics"
 puts $report [join $before \n]
 puts $report ""
 puts $report "after"

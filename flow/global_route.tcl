@@ -5,18 +5,10 @@ set reports $build_dir/reports
 
 read_db $block_input
 suppress_message STA 1212
-define_corners slow fast
-foreach lib [kit_libs SS] {
-    read_liberty -corner slow $lib
-}
-foreach lib [kit_libs FF] {
-    read_liberty -corner fast $lib
-}
-source $platform/setRC.tcl
+set mode_constraints $build_dir/sdc/7_cts
+source flow/scenes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -61,32 +53,8 @@ tee -variable first_route [list global_route -allow_congestion -verbose -congest
 grt::write_segments $build_dir/8_grt.segments
 estimate_parasitics -global_routing
 
-# worst slack of each clock at each corner
-proc clock_slacks {} {
-    set lines {}
-    foreach group [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        foreach corner {slow fast} {
-            set slacks {}
-            foreach side {max min} {
-                set path [find_timing_paths -path_group $group -path_delay $side -corner $corner -group_path_count 1]
-                lappend slacks [expr {[llength $path] ? [format %.1f [sta::time_sta_ui [[lindex $path 0] slack]]] : "-"}]
-            }
-            lappend lines [format "%-10s %-6s %12s %12s" $group $corner {*}$slacks]
-        }
-    }
-    return $lines
-}
-set route_slacks [clock_slacks]
-
-# endpoints below 0 ps of hold at each corner
-proc hold_endpoints {} {
-    set counts {}
-    foreach corner {slow fast} {
-        set paths [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-        lappend counts "$corner [llength $paths]"
-    }
-    return [join $counts ", "]
-}
+set route_slacks [scene_slacks]
+set route_hold [scene_hold]
 
 # The first route's figures are written before repair, which takes hours, so that a floorplan can be judged
 # from them alone.
@@ -94,9 +62,9 @@ set first_report [open $reports/8_grt_first.txt w]
 puts $first_report "first global route of [file tail $block_input], before repair"
 puts $first_report [join [route_summary $first_route] \n]
 puts $first_report ""
-puts $first_report [format "%-10s %-6s %12s %12s" clock corner "setup (ps)" "hold (ps)"]
 puts $first_report [join $route_slacks \n]
-puts $first_report "hold endpoints below 0: [hold_endpoints]"
+puts $first_report ""
+puts $first_report [join $route_hold \n]
 close $first_report
 
 # repair on the routing estimate
@@ -109,20 +77,22 @@ global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental
 estimate_parasitics -global_routing
-set design_slacks [clock_slacks]
+set design_slacks [scene_slacks]
 
 repair_timing -setup -repair_tns 0 -max_passes 30 -max_iterations 100 -skip_last_gasp
 global_route -start_incremental
 detailed_placement -max_displacement $legal_reach
 global_route -end_incremental
 estimate_parasitics -global_routing
-set repair_slacks [clock_slacks]
+set repair_slacks [scene_slacks]
 
 # hold on the routing estimate
 # The clock branches that cross the macro columns detour round them on the route, so neighbouring leaves are
 # reached up to 265 ps apart and about 2,300 endpoints miss hold at FF that met it after the tree (run 23). On
 # run 23's repaired route one round inserted 6,772 buffers in 34 minutes and left 65 endpoints, -63.8 ps at
 # worst, once the new buffers were routed; a second round inserted 134 and left 5, -26.7 ps at worst (run 26).
+# Every scene counts in each round, so the shift paths from QN to the next SI are repaired with the rest, and
+# a buffer on a path that several modes share goes in only where setup in each of them leaves room.
 set hold_rounds {}
 foreach round {1 2} {
     global_route -start_incremental
@@ -130,10 +100,11 @@ foreach round {1 2} {
     detailed_placement -max_displacement $legal_reach
     global_route -end_incremental
     estimate_parasitics -global_routing
-    lappend hold_rounds [hold_endpoints]
+    lappend hold_rounds [scene_hold]
 }
 estimate_parasitics -global_routing -spef_file $build_dir/8_grt.spef
-set hold_slacks [clock_slacks]
+set hold_slacks [scene_slacks]
+set hold_verdict [scene_hold]
 
 # antennas
 repair_antennas
@@ -214,21 +185,24 @@ dict for {region box} $regions {
     }
 }
 puts $report ""
-puts $report "func, 5% OCV, global route parasitics"
-puts $report [format "%-10s %-6s %12s %12s" clock corner "setup (ps)" "hold (ps)"]
+puts $report "every mode, 5% OCV, global route parasitics"
 puts $report [join $route_slacks \n]
+puts $report [join $route_hold \n]
 puts $report ""
 puts $report "after repair_design"
 puts $report [join $design_slacks \n]
 puts $report ""
 puts $report "after the setup repair"
 puts $report [join $repair_slacks \n]
+foreach round $hold_rounds index {1 2} {
+    puts $report ""
+    puts $report "after hold round $index"
+    puts $report [join $round \n]
+}
 puts $report ""
 puts $report "after the hold repair"
 puts $report [join $hold_slacks \n]
-foreach round $hold_rounds index {1 2} {
-    puts $report "endpoints below 0 ps of hold after round $index: $round"
-}
+puts $report [join $hold_verdict \n]
 close $report
 
 write_db $build_dir/8_grt.odb

@@ -21,8 +21,9 @@ for corner, kit_corner in corners.items():
     tcl(f"foreach lib [kit_libs {kit_corner}] {{ read_liberty -corner {corner} $lib }}")
 
 # The parasitics come before the constraints, because the port budgets are taken from the clock arrivals.
-for corner in corners:
-    tcl(f"read_spef -corner {corner} {spef_stem}_{corner}.spef")
+# The stage writes one file for each of its scenes, named by mode and corner.
+for corner, kit_corner in corners.items():
+    tcl(f"read_spef -corner {corner} {spef_stem}_{mode}_{kit_corner}.spef")
 tcl("set ::clock_tree_built 1")
 tcl(f"read_sdc constraints/{mode}.sdc")
 
