@@ -46,14 +46,16 @@ picture: build/aegaeon_fcp/5_gpl.odb
 routed-picture: build/aegaeon_fcp/final.odb
 	openroad -no_init -python -exit flow/layout_png.py build/aegaeon_fcp/final.odb runs/routed.png 600
 
-# Everything from a clean checkout to GDS, then the sign-off command and the project's own checks on the final
-# views side by side. Every step runs even after another fails (-k), and the target fails if any did. The two
-# layout checks run one after the other, because their prerequisites recompute the stages' content stamps.
+# Everything from a clean checkout to GDS and the final database's parasitics, then the sign-off command and the
+# project's own checks on the final views side by side. Every step runs even after another fails (-k), and the
+# target fails if any did. The two layout checks run one after the other, because their prerequisites recompute
+# the stages' content stamps. The clock check reads each corner's extracted parasitics, and stops without them.
 FINAL_NETLIST := build/aegaeon_fcp/final.v
+FINAL_SPEF := build/aegaeon_fcp/spef/final_CORNER.spef
 SIGNOFF_STEPS := signoff-command signoff-layout signoff-scan signoff-occ signoff-reset
 .PHONY: $(SIGNOFF_STEPS)
 
-signoff: final
+signoff: final parasitics
 	$(MAKE) -k -j $(words $(SIGNOFF_STEPS)) --output-sync=target $(SIGNOFF_STEPS)
 
 # --record writes the run's main figures to runs/signoff.csv, which the record check of later runs compares with
@@ -62,7 +64,7 @@ signoff-command:
 signoff-layout:
 	@status=0; \
 	$(MAKE) floorplan-check || status=1; \
-	$(MAKE) clock-check CLOCK_ODB=build/aegaeon_fcp/final.odb || status=1; \
+	$(MAKE) clock-check CLOCK_ODB=build/aegaeon_fcp/final.odb CLOCK_SPEF=$(FINAL_SPEF) || status=1; \
 	exit $$status
 signoff-scan:
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST)

@@ -3,13 +3,15 @@ BACKEND_MEMORY_GB ?= 40
 GDS_ALLOW_EMPTY ?= fake.*
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_MASTERS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram7_64x256
+PARASITICS_CORNERS := SS TT FF
 
-.PHONY: cts route eco final
+.PHONY: cts route eco final parasitics
 
 cts: $(FLOW_BUILD)/7_cts.odb
 route: $(FLOW_BUILD)/9_drt.odb $(FLOW_REPORTS)/8_grt_congestion.png $(FLOW_REPORTS)/8_grt_clock_detours.txt $(FLOW_REPORTS)/8_grt_cut_crossings.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/timing_8_grt_$(mode).txt)
 eco: $(FLOW_BUILD)/9_eco.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/final.png
+parasitics: $(foreach corner,$(PARASITICS_CORNERS),$(FLOW_BUILD)/spef/final_$(corner).spef)
 
 # Each stage runs under /usr/bin/time -v, and is stopped if its memory passes BACKEND_MEMORY_GB.
 limited = $(PYTHON) flow/run_limited.py $(BACKEND_MEMORY_GB) $(FLOW_BUILD)/logs/$(1).memory /usr/bin/time -v
@@ -82,3 +84,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py
 
 $(FLOW_REPORTS)/final.png: $(FLOW_BUILD)/final.gds flow/layout_view.py
 	$(call run,10_picture,$(KLAYOUT_PYTHON) flow/layout_view.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 1600)
+
+# extracted parasitics of the final database, one session for each corner
+define parasitics_corner
+$(FLOW_HASH)/11_spef_$(1): $(FLOW_BUILD)/final.odb flow/parasitics.tcl $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/spef/final_$(1).spef: $(FLOW_HASH)/11_spef_$(1)
+	$$(call run,11_spef_$(1),env PARASITICS_ODB=$(FLOW_BUILD)/final.odb PARASITICS_CORNER=$(1) PARASITICS_SOURCE=extract PARASITICS_SPEF=$$@ $(OPENROAD) flow/parasitics.tcl)
+endef
+$(foreach corner,$(PARASITICS_CORNERS),$(eval $(call parasitics_corner,$(corner))))

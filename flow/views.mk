@@ -57,9 +57,9 @@ $(VIEWS)/sdc/model_func.sdc: constraints/func.sdc flow/views_sdc.py
 
 # One session for each corner, for the parasitics and again for the model.
 define views_corner
-$(VIEWS)/spef/aegaeon_fcp_$(1).spef: $(VIEWS)/hash/sources $(VIEWS)/hash/settings flow/views_parasitics.tcl $(FLOW_SETTINGS) $(FLOW_TIMER_LIBS)
+$(VIEWS)/spef/aegaeon_fcp_$(1).spef: $(VIEWS)/hash/sources $(VIEWS)/hash/settings flow/parasitics.tcl $(FLOW_SETTINGS) $(FLOW_TIMER_LIBS)
 	@mkdir -p $$(@D)
-	$$(call run,views_spef_$(1),env VIEWS_CORNER=$(1) $(OPENROAD) flow/views_parasitics.tcl)
+	$$(call run,views_spef_$(1),env PARASITICS_ODB=$(VIEWS_ODB) PARASITICS_CORNER=$(1) PARASITICS_SOURCE=$(VIEWS_PARASITICS) PARASITICS_SPEF=$$@ $(OPENROAD) flow/parasitics.tcl)
 
 $(VIEWS)/lib/aegaeon_fcp_$(1).lib: $(VIEWS)/spef/aegaeon_fcp_$(1).spef $(VIEWS)/hash/settings $(VIEWS)/sdc/model_func.sdc flow/views_model.tcl $(FLOW_SETTINGS) $(FLOW_TIMER_LIBS)
 	@mkdir -p $$(@D)

@@ -12,9 +12,10 @@ clock_results := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS)
 
 .PHONY: clock-check clock-check-negative
 
-# One timer session for each mode and corner, so that no latency mixes corners.
+# One timer session for each mode and corner, so that no latency mixes corners. A session waits on its
+# corner's parasitics when they are named, so that make extracts them first.
 define clock_session
-$(1)/$(2)_$(3).txt: $(4) constraints/$(2).sdc $(CLOCK_SCRIPTS) $(FLOW_TIMER_LIBS)
+$(1)/$(2)_$(3).txt: $(4) constraints/$(2).sdc $(CLOCK_SCRIPTS) $(FLOW_TIMER_LIBS) $(subst CORNER,$(3),$(CLOCK_SPEF))
 	@mkdir -p $$(@D)
 	@echo "clock-check: $(2) $(3) on $(4)"
 	@CLOCK_ODB=$(4) CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_RESULT=$$@ $(OPENROAD) checks/clock_tree/clock_tree.tcl > $(1)/$(2)_$(3).log 2>&1 || \

@@ -29,6 +29,12 @@ if {$routed} {
     }
     read_spef $spef
     set parasitics "extracted, [file tail $spef]"
+    # The flow writes a note beside each SPEF that says how it was made, and the table shows it.
+    if {[file exists $spef.source]} {
+        set note [open $spef.source]
+        regsub {^\S+: } [string trim [read $note]] {} parasitics
+        close $note
+    }
 } else {
     estimate_parasitics -placement
     set parasitics "placement estimate"
@@ -36,6 +42,7 @@ if {$routed} {
 
 set block [ord::get_db_block]
 source checks/clock_tree/sinks.tcl
+set clock_nets [dict create]
 
 # domain: root cell and the clock that reaches it in each mode
 set domains {
@@ -100,6 +107,37 @@ dict for {domain spec} $domains {
     }
     puts $file [format "domain %s %s %s %s %d %d %.1f %.1f %s %s" $domain $mode $corner $clock [llength $sinks] $unreached \
         [expr {[lindex $early 0] * 1e12}] [expr {[lindex $late 0] * 1e12}] [lindex $early 1] [lindex $late 1]]
+}
+
+# Every net of the trees must carry extracted parasitics, or the figures above would leave its wire out.
+if {$routed} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n?(.*)$} $text -> whole listed partial rest]} {
+        error "unreadable parasitic annotation report:\n$text"
+    }
+    set missing [dict create]
+    foreach name [concat [split $listed \n] [split $rest \n]] {
+        set name [string map {\\ {}} [string trim $name]]
+        if {$name ne ""} {
+            dict set missing $name 1
+        }
+    }
+    set bare {}
+    dict for {name net} $clock_nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[dict exists $missing [string map {\\ {}} $driver]]} {
+                    lappend bare $name
+                }
+            }
+        }
+    }
+    if {[llength $bare]} {
+        error "[llength $bare] of [dict size $clock_nets] clock nets lack parasitics in [file tail $spef], among them [lrange [lsort $bare] 0 4]"
+    }
 }
 
 # cells by threshold flavour, without taps, fill and decap

@@ -13,6 +13,7 @@ proc clock_sinks {root} {
             continue
         }
         dict set seen [$net getName] 1
+        dict set ::clock_nets [$net getName] $net
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} {
                 continue

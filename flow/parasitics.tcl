@@ -1,9 +1,10 @@
 source flow/settings.tcl
 set_thread_count 4
-set corner $::env(VIEWS_CORNER)
-set spef $build_dir/views/spef/aegaeon_fcp_$corner.spef
+set database $::env(PARASITICS_ODB)
+set corner $::env(PARASITICS_CORNER)
+set spef $::env(PARASITICS_SPEF)
 
-read_db $::env(VIEWS_ODB)
+read_db $database
 suppress_message STA 1212
 foreach lib [kit_libs $corner] {
     read_liberty $lib
@@ -11,7 +12,8 @@ foreach lib [kit_libs $corner] {
 
 # A database without routing gives nothing to extract. The placement estimate stands in for it only in tests
 # of the view steps, and the source file beside the SPEF says which was used.
-if {$::env(VIEWS_PARASITICS) eq "placement"} {
+file mkdir [file dirname $spef]
+if {$::env(PARASITICS_SOURCE) eq "placement"} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement -spef_file $spef.new
@@ -25,7 +27,7 @@ if {$::env(VIEWS_PARASITICS) eq "placement"} {
         }
     }
     if {!$routed} {
-        error "$::env(VIEWS_ODB) has no routed net to extract"
+        error "$database has no routed net to extract"
     }
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -35,5 +37,5 @@ if {$::env(VIEWS_PARASITICS) eq "placement"} {
 
 file rename -force $spef.new $spef
 set note [open $spef.source w]
-puts $note "$corner: $source, from $::env(VIEWS_ODB)"
+puts $note "$corner: $source, from $database"
 close $note
