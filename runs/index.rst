@@ -607,3 +607,16 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - 215,085
      - 43,460
      - 22_edge_floorplan
+   * - 51
+     - 91455ac, placed on wirelength; tree of 91455ac, global route of a55e0c3 (every mode)
+     - global route with repair and antennas
+     - -21.3 / -230 placed; -56.9 after the tree; -78.8 on the first route; -72.2 after repair, -63.5 read back
+     - -82.8 / -639 placed; -42.2 after the tree; -122.7 on the first route; -61.9 after repair, -46.1 read back
+     - 4,122.8
+     - -33.0 ps at FF in every mode on the first route (76 to 97 endpoints); 0.0 ps at FF in every mode after
+       129 hold buffers, -0.7 ps at FF in every mode and -3.9 ps in shift mode with the SPEF read back
+     - none on the first route (31.45%)
+     - not run
+     - 231,011 after global route, without taps, fill and decap
+     - not read
+     - 23_mode_hold

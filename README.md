@@ -54,7 +54,7 @@ where the table names them.
 | skew per domain | 80 ps | 82.7 to 104.6 ps on both link domains, 10.8 ps at most on the register domain | the same | open |
 | SLVT share | at most 28% of cells | 11.5% | the same | met |
 | static IR drop | 3% per rail | 0.84% (VDD) and 0.55% (VSS) on the grid alone, at an assumed 54 mW | `runs/21_grid_vias.rst` | estimate, not on a placed design |
-| hold, SS and FF | slack >= 0 | 0.0 ps at FF after hold repair on the global route's parasitics (runs 49 and 50); not yet on extracted parasitics | runs 49 and 50 | met on the route estimate |
+| hold, SS and FF, every mode | slack >= 0 | after repair in all three modes on the global route's parasitics, 0.0 ps at FF in every mode within the stage and -0.7 ps at FF in every mode once its SPEF is read back, -3.9 ps on the host inputs in shift mode (run 51); runs 49 and 50 repaired and measured func mode alone; not yet on extracted parasitics | run 51 (`runs/23_mode_hold.rst`) | open |
 | detailed routing | no violation | 195,653 after the first iteration and 103,070 after the second on run 49, still running when recorded; run 23 left 182,686 after one on the spine | runs 49 and 23 | open |
 | sign-off command, every mode | SIGNOFF PASS | not seen; no whole run has finished (`signoff/pending`) | runs 20 and 23 | open |
 | scan shift, four-state reset | every chain shifts; no control output unknown | passed on run 23's final netlist; not yet on the present RTL | runs 23, `make scan-sim`, `make reset-xsim` | open on the present RTL |
