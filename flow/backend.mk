@@ -3,13 +3,15 @@ BACKEND_MEMORY_GB ?= 40
 GDS_ALLOW_EMPTY ?= fake.*
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACRO_MASTERS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128 fakeram7_64x256
+PARASITICS_CORNERS := SS TT FF
 
-.PHONY: cts route eco final
+.PHONY: cts route eco final parasitics
 
 cts: $(FLOW_BUILD)/7_cts.odb
 route: $(FLOW_BUILD)/9_drt.odb $(FLOW_REPORTS)/8_grt_congestion.png $(FLOW_REPORTS)/8_grt_clock_detours.txt $(FLOW_REPORTS)/8_grt_cut_crossings.txt $(foreach mode,$(FLOW_MODES),$(FLOW_REPORTS)/timing_8_grt_$(mode).txt)
 eco: $(FLOW_BUILD)/9_eco.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/final.png
+parasitics: $(foreach corner,$(PARASITICS_CORNERS),$(FLOW_BUILD)/spef/final_$(corner).spef)
 
 # Each stage runs under /usr/bin/time -v, and is stopped if its memory passes BACKEND_MEMORY_GB.
 limited = $(PYTHON) flow/run_limited.py $(BACKEND_MEMORY_GB) $(FLOW_BUILD)/logs/$(1).memory /usr/bin/time -v
@@ -21,8 +23,16 @@ $(FLOW_BUILD)/7_cts.odb: $(FLOW_HASH)/7_cts
 	$(call run,7_cts,$(call limited,7_cts) $(OPENROAD) flow/cts.tcl)
 	$(call run,7_cts_shift,$(call limited,7_cts_shift) $(OPENROAD_PYTHON) flow/shift_mode.py $(FLOW_BUILD)/7_cts_tree.odb $@)
 
-# global route, repair on its parasitics, antennas
-$(FLOW_HASH)/8_grt: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/run_limited.py constraints/func.sdc $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+# each mode's constraints with the port budgets chosen on a stage's input database, for the stages that time
+# every mode in one session
+define mode_sdc_rule
+$(FLOW_BUILD)/sdc/$(1)_$(2).sdc: $(FLOW_BUILD)/$(1).odb constraints/$(2).sdc flow/mode_sdc.tcl $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS)
+	$$(call run,sdc_$(1)_$(2),env MODE=$(2) MODE_ODB=$$< MODE_SDC=$$@ $(OPENROAD) flow/mode_sdc.tcl)
+endef
+$(foreach stage,7_cts 9_drt,$(foreach mode,$(FLOW_MODES),$(eval $(call mode_sdc_rule,$(stage),$(mode)))))
+
+# global route, repair on its parasitics in every mode, antennas
+$(FLOW_HASH)/8_grt: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/scenes.tcl flow/run_limited.py $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/sdc/7_cts_$(mode).sdc) $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/8_grt.odb: $(FLOW_HASH)/8_grt
 	$(call run,8_grt,$(call limited,8_grt) $(OPENROAD) flow/global_route.tcl)
@@ -53,7 +63,7 @@ $(FLOW_BUILD)/9_drt.odb: $(FLOW_HASH)/9_drt
 
 # The last violations are repaired on the routed database, with parasitics extracted from its wires, and
 # only the nets of new, moved or resized cells are routed again.
-$(FLOW_HASH)/9_eco: $(FLOW_BUILD)/9_drt.odb flow/eco.tcl flow/run_limited.py constraints/func.sdc $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/9_eco: $(FLOW_BUILD)/9_drt.odb flow/eco.tcl flow/scenes.tcl flow/run_limited.py $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/sdc/9_drt_$(mode).sdc) $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_HASH)/9_eco
 	$(call run,9_eco,$(call limited,9_eco) $(OPENROAD) flow/eco.tcl)
@@ -74,3 +84,12 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py
 
 $(FLOW_REPORTS)/final.png: $(FLOW_BUILD)/final.gds flow/layout_view.py
 	$(call run,10_picture,$(KLAYOUT_PYTHON) flow/layout_view.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $@ 1600)
+
+# extracted parasitics of the final database, one session for each corner
+define parasitics_corner
+$(FLOW_HASH)/11_spef_$(1): $(FLOW_BUILD)/final.odb flow/parasitics.tcl $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+	$$(stamp)
+$(FLOW_BUILD)/spef/final_$(1).spef: $(FLOW_HASH)/11_spef_$(1)
+	$$(call run,11_spef_$(1),env PARASITICS_ODB=$(FLOW_BUILD)/final.odb PARASITICS_CORNER=$(1) PARASITICS_SOURCE=extract PARASITICS_SPEF=$$@ $(OPENROAD) flow/parasitics.tcl)
+endef
+$(foreach corner,$(PARASITICS_CORNERS),$(eval $(call parasitics_corner,$(corner))))
