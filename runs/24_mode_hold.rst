@@ -35,8 +35,8 @@ constraints.
 Run 52
 ------
 
-Run 52 takes the synthesis and wirelength placement of commit 91455ac (placed func slack -21.3 ps on sw_clk
-and -82.8 ps on dev_clk at SS) through the tree stage and shift pass of that commit and the global route
+Run 52 takes run 51's synthesis and wirelength placement of commit 91455ac (placed func slack -21.3 ps on sw_clk
+and -82.8 ps on dev_clk at SS) through the tree stage and shift pass of that commit (the tree builder's tree, not run 51's own trees) and the global route
 stage of commit a55e0c3, outside make and at four threads. The tree stage took 11.3 minutes with 6,618 hold
 buffers, and the shift pass 5.0 minutes with 911, taking shift hold from -138.1 to +5.0 ps on placement
 parasitics. Each mode's constraints took 1.1 to 1.4 minutes. The global route stage took 58.2 minutes with
