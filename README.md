@@ -25,14 +25,15 @@ blockages (the keep-out and the pin channels) hatched.
 
 ## Status
 
-The block is not signed off: no `make signoff` has reached a verdict. The RTL and its checks pass (commit
-9948d2d and the commits named below). The macros now stand along the die's south and north edges, and on the
-same netlist as the earlier runs the first global route reads -109.0 ps on sw_clk and -129.3 ps on dev_clk
-with no overflow (run 49), where the spine read -872.2 ps (run 41). The clock trees miss their insertion and
-skew limits by about 60 to 170 ps in every mode, detailed routing has not run on the new floorplan, and the
-RTL of commits fed3b50, 4b14162 and cd73f4d has not been through the flow. Flow figures below come from runs
-48 to 50 (`runs/22_edge_floorplan.rst`), which place the netlist of commit a99b262, and from earlier runs
-where the table names them.
+The block is not signed off: no `make signoff` has reached a verdict. The RTL and its checks pass on commit
+f7b2869 and later (the bench, mutants, coverage, internal checks and the other rows below name their
+commits). That RTL mends the snoop order release (requests are let go by the order of the responses chosen,
+never by an idle count), the loss of a peer's first flit after a link domain's reset, a reset held by the
+other link's drop, credits held back by the block's own control flits, and the W2E latency, each with a
+bench case that fails on the earlier RTL. It has not yet been through the flow: run 53 places it and is
+reported in the run table as far as it has gone. Flow figures below come from runs 51 and 52, which place
+the RTL of commit 91455ac with the project's own link clock trees (run 51, `runs/23_own_clock_tree.rst`) and
+with the tree builder's (run 52, `runs/24_mode_hold.rst`), and from earlier runs where the table names them.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
@@ -47,33 +48,43 @@ where the table names them.
 | outline | 86,000 to 86,300 um2, aspect 1.49 to 1.51 | 359.640 x 239.760 um, 86,227 um2, 1.50 | floorplan report, runs 48 to 50 | met |
 | utilization at floorplan | 52% | 52.21% | floorplan report, runs 48 to 50 | met |
 | cells | at most 400,000 | 214,751 after synthesis (194,452 in the size check's count) | `signoff run --only size`, commit a99b262 | met |
-| setup, placed, SS, 5% OCV | -44 ps (sw_clk), -50 ps (dev_clk) at placement | -62.0 ps (sw_clk, 66 endpoints) and +4.3 ps (dev_clk) on timing-driven placement (run 50); -99.1 / -3.3 ps on wirelength placement (run 49); on the spine -27.3 / +0.2 ps (run 47) | runs 49 and 50, `make place` | open (sw_clk 18 ps short) |
-| setup, global route, SS | slack >= 0 | -83.6 / -73.7 ps after repair on the route's parasitics, -109.0 / -129.3 ps on the first route (run 49); -92.4 / -54.5 ps after repair and -108.1 / -139.0 ps on the first route (run 50) | runs 49 and 50 | open |
-| global routing | no overflow | none on the first route (run 49, 32.08% usage); no overflow in any congestion estimate | run 49 | met on the first route |
-| insertion per domain, every mode and corner | 350 ps | func SS 412.2 ps (sw_clk) and 428.1 ps (dev_clk), shift SS 518.1 and 499.6 ps; register domain at most 251.7 ps | own clock check on run 49's tree, placement estimate | open |
-| skew per domain | 80 ps | 82.7 to 104.6 ps on both link domains, 10.8 ps at most on the register domain | the same | open |
-| SLVT share | at most 28% of cells | 11.5% | the same | met |
+| setup, placed, SS, 5% OCV | -44 ps (sw_clk), -50 ps (dev_clk) at placement | -21.3 ps (sw_clk) and -82.8 ps (dev_clk, 15 endpoints, the worst in the E2W queue) on wirelength placement (run 51); -62.0 / +4.3 ps timing-driven (run 50); on the spine -27.3 / +0.2 ps (run 47) | runs 50 and 51, `make place` | open (dev_clk 33 ps short in run 51) |
+| setup, global route, SS | slack >= 0 | own trees: -95.8 / -110.5 ps on the first route, -93.6 / -66.0 ps after repair with hold repaired in func mode only (run 51); tree builder: -78.8 / -122.7 ps on the first route, -72.2 / -61.9 ps after repair in every mode, -63.5 / -46.1 ps with the stage's SPEF read back (run 52) | runs 51 and 52 | open |
+| global routing | no overflow | none on the first route (runs 49, 51 and 52, 31.45 to 32.08% usage) | runs 49, 51, 52 | met on the first route |
+| insertion per domain, every mode and corner | 350 ps | own trees: func SS 432.6 ps (sw_clk) and 432.7 ps (dev_clk), shift SS 518.4 and 455.9 ps, capture SS 460.3 and 462.1 ps, with most registers between 290 and 360 ps in func mode (run 51); tree builder: func SS 412.2 and 428.1 ps, shift 518.1 and 499.6 ps (run 49); register domain at most 255.5 ps | own clock check, placement estimate | open |
+| skew per domain | 80 ps | 104.4 to 141.9 ps on the link domains with the own trees (run 51), 82.7 to 104.6 ps with the tree builder's (run 49); 11.7 ps at most on the register domain | the same | open |
+| SLVT share | at most 28% of cells | 9.8% | the same, run 51 | met |
 | static IR drop | 3% per rail | 0.84% (VDD) and 0.55% (VSS) on the grid alone, at an assumed 54 mW | `runs/21_grid_vias.rst` | estimate, not on a placed design |
 | hold, SS and FF, every mode | slack >= 0 | after repair in all three modes on the global route's parasitics, 0.0 ps at FF in every mode within the stage and -0.7 ps at FF in every mode once its SPEF is read back, -3.9 ps on the host inputs in shift mode (run 52); runs 49 and 50 repaired and measured func mode alone; not yet on extracted parasitics | run 52 (`runs/24_mode_hold.rst`) | open |
-| detailed routing | no violation | 195,653 after the first iteration and 103,070 after the second on run 49, still running when recorded; run 23 left 182,686 after one on the spine | runs 49 and 23 | open |
+| detailed routing | no violation | 195,653 after the first iteration and 103,070 after the second on run 49, not converged within its working session; not run on runs 51 to 53 | run 49 | open |
 | sign-off command, every mode | SIGNOFF PASS | not seen; no whole run has finished (`signoff/pending`) | runs 20 and 23 | open |
 | scan shift, four-state reset | every chain shifts; no control output unknown | passed on run 23's final netlist; not yet on the present RTL | runs 23, `make scan-sim`, `make reset-xsim` | open on the present RTL |
 
 ### Open
 
-- Clock trees: the tree builder splits about 990 clusters of 20 flops in a binary H-tree, so every flop is
-  nine buffers of about 28 ps behind the controller, and the staging clock gates stand far from their sinks.
-  Larger or two-level clusters gained about 30 ps (run record 22). A trunk of the project's own with wider
-  branching is the next step.
-- Detailed routing has run two iterations on the new floorplan (run 49: 195,653 violations after the first
-  and 103,070 after the second, nearly all on M2 to M4). The ECO stage (`make eco`), the final views and the
-  sign-off command have not run on it. `flow/eco.tcl` is written but not yet run on a routed database, and
-  `make views` was tested only on placed and tree databases with placement parasitics.
-- Placed sw_clk timing misses its target by 18 ps on timing-driven placement (run 50, -62.0 ps in the E2W
-  packer), and dev_clk loses 143 ps from placement to the first route there.
+- Clock trees: the project's own link trees (five buffers from each controller to every register) bring the
+  median register 14 to 36 ps earlier than the tree builder's binary H-tree, but their latest sinks are no
+  earlier and their spread is wider: the W2E queue's gated header staging registers take repair buffers on
+  long leaves, and the E2W macro clock pins hang on distant level nodes. Shift mode adds the scan clock's leg
+  and the controller's scan gate, about 85 ps on sw_clk. Three tree designs have missed 350 ps and 80 ps
+  (`signoff/pending`, clock_tree).
+- Setup after repair on the global route misses by 46 to 94 ps on both link clocks, and placed dev_clk misses
+  its target by 33 ps on run 51's wirelength placement.
+- Hold is repaired in every mode since commit a55e0c3, but reads -0.7 ps at FF in every mode with the route
+  stage's SPEF read back (run 52); nothing is yet measured on extracted parasitics.
+- Detailed routing has not converged on the new floorplan (run 49: 103,070 violations after two iterations).
+  The ECO stage, the final views, the per-corner extraction for the clock check and the sign-off command have
+  not run on a routed database.
+- The queue pointers move one writer cycle before their row is written, which leaves about 0.78 ns on the
+  E2W queue before skew and is judged by no timing check (`queue_write_margin`).
 - The register gate's last capture pulse can end at 30 ns, the end of the 3-cycle scan_en hold, when scan_en
   changes at an unfavourable phase.
-- The E2W credit loop proofs end UNKNOWN (`make formal`), and 14 workload seeds miss a throughput limit.
+- The E2W credit loop proofs end UNKNOWN (`make formal`), and 24 workload seeds miss a throughput limit.
+- The interface does not claim that lines may come before their heads: after a drain the unpacker's count of
+  heads waiting for lines cannot go below zero, so a line sent ahead of its head then pairs wrongly. It gives
+  no clock tolerance: at 5% below its rated frequency sw_clk gives a W2E latency above 15.33 ns on the bench
+  of commit 91455ac, and 5% above it 8.083 west cycles a flit. It gives no single credit ceiling, since the
+  1023 cap applies to two different counts.
 - The DRC deck's V5.M6.AUX.2 and V7.M8.AUX.2 fire on every cut under a horizontal M6 or M8, the grid's
   included; the sign-off drc check counts them among those stock blocks break (`runs/21_grid_vias.rst`).
 - Every miss stands in `signoff/pending`. Earlier findings and their history are in `runs/history.md`.
