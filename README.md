@@ -105,6 +105,7 @@ controller simulation with its negative cases on the synthesized netlist.
 | `make ci-place` | flow through the scan stitch, failing on unconstrained endpoints, unmatched constraints, illegal macros or unconnected supplies |
 | `make place` | flow through repair and detailed placement, with timing reports per mode and worst slack by unit |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees with repair; global routing with repair, then detailed routing to convergence after decap and fill cells; the scripted ECO on the routed database with extracted parasitics; the final database without routing guides or markers, netlist, DEF and GDS |
+| `make parasitics` | extraction of the final database, one run a corner (`spef/final_SS.spef` and so on), which `make signoff` gives the clock check |
 | `make views`, `make views-check`, `make views-check-negative` | hand-off views from the final database (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, the three SDCs) and their checks against the RTL, the port table and the block's own timing |
 | `make signoff` | the whole flow to GDS, `signoff run` in full, and the project's own checks below on the final views |
 | `make floorplan-check`, `make floorplan-check-negative` | holds the placed design to the floorplan targets (macros on the die's edges in facing pairs, blocked pin channels, the open middle band, pins, keep-out, layers); the negative copy moves a queue macro back onto the old spine and must fail |
