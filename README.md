@@ -7,9 +7,9 @@ between them through two-clock queues. It has APB4 registers, scan ports, and an
 each link clock. The block is built flat as one level, `aegaeon_fcp`, in ASAP7, from SystemVerilog RTL through
 the project's own OpenROAD Tcl stages under make, inside an outline of 359.640 x 239.760 um.
 
-![placed layout, run 49](runs/placed.png)
+![placed layout, run 53](runs/placed.png)
 
-The picture is run 49's placement (`flow/layout_png.py`): cell density in blue, macros in orange, hard
+The picture is run 53's global placement (`flow/layout_png.py`, RTL of commit f7b2869): cell density in blue, macros in orange, hard
 blockages (the keep-out and the pin channels) hatched.
 
 ## Documents
