@@ -63,8 +63,8 @@ bank_read_stuck_edits := rtl/msg_queue.sv "\.rd_en\(hdr_rd_en\[b\]\)" ".rd_en(b 
 
 # The packer window compares its issue pointers with the first two of the three prepared write pointer positions
 # only, so a write pointer sampled at the third position reads as different from an issue pointer equal to it.
-# Its pend_check assertions compare the result with that of the selected value; the host reset run reaches
-# the case in the w2e packer.
+# Its pend_check assertions compare the result with that of the selected value; the device reset run reaches
+# the case.
 pend_two_steps_edits := \
 	rtl/msg_pack_window.sv "for \(int k = 0; k < 3; k\+\+\) begin(\s+at = at)" "for (int k = 0; k < 2; k++) begin\1"
 
@@ -80,6 +80,6 @@ internal-checks-negative:
 	$(call internal_negative,w2e_order_uncharged,$(w2e_order_uncharged_edits),+test=cache,w2e snoop release check)
 	$(call internal_negative,e2w_order_absolute,$(e2w_order_absolute_edits),+test=cache,e2w snoop release check)
 	$(call internal_negative,bank_read_stuck,$(bank_read_stuck_edits),+test=workload,e2w bank read check)
-	$(call internal_negative,pend_two_steps,$(pend_two_steps_edits),+test=sw_reset +seed=2,pend check)
+	$(call internal_negative,pend_two_steps,$(pend_two_steps_edits),+test=dev_reset +seed=4,pend check)
 	$(call internal_negative,drain_count,$(drain_count_edits),+test=sw_reset +seed=2,e2w response count check)
 	$(call internal_negative,tag_always_clear,$(tag_always_clear_edits),+test=cache,w2e snoop release check)
