@@ -37,13 +37,13 @@ with the tree builder's (run 52, `runs/24_mode_hold.rst`), and from earlier runs
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| bench | every run passes | 12 of 12 runs, 18 of 18 items | `make test`, commits fed3b50, 4b14162, 3f64f90, 90cc5de | met |
+| bench | every run passes | 12 of 12 runs, 18 of 18 items | `make test`, commit f7b2869 and later | met |
 | west and east throughput | 8.0 sw_clk and 2.0 dev_clk cycles per flit | 8.000 and 2.000 on the bench's seed; 24 of workload seeds 1 to 500 miss one of them (8.083 to 8.250, 2.025), 20 with the RTL of 91455ac on the same bench | workload run, `make seed-sweep`, commit 90cc5de | met on the bench's seed, open over seeds |
 | W2E latency | 15.33 ns | 13.549 ns worst over 600 trials at random phase (a head in slot 14, in slot 1, M2S RwD and H2D data first) | workload run, commits 7066564 and ce01fe7 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commits fed3b50, 743cf49, 3f64f90, 90cc5de | met |
-| coverage | 90% of lines and branches | 99.2% and 98.1% (4b14162), 99.3% and 98.2% (3f64f90), 99.2% and 97.7% (90cc5de) | `make coverage` | met |
-| internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commits 3f64f90, 90cc5de | met |
-| synchronizer sources | each apb_clk synchronizer bit from a link domain comes from one flop | 26 of 26 bits; the OR form fails on its eight in-reset bits | `make sync-source`, commits fed3b50, 90cc5de | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commit f7b2869 | met |
+| coverage | 90% of lines and branches | 99.2% and 97.8% | `make coverage`, commit f7b2869 | met |
+| internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commits f7b2869 and e67a870 | met |
+| synchronizer sources | each apb_clk synchronizer bit from a link domain comes from one flop | 26 of 26 bits; the OR form fails on its eight in-reset bits | `make sync-source`, commit f7b2869 | met |
 | controller simulation | two full-width pulses per request, no runt, on each controller and the register gate | 200 of 200 on all three, on the RTL and the synthesized netlist; four broken copies caught | `make occ-sim`, `make occ-sim-negative`, commit 743cf49 | met before layout |
 | outline | 86,000 to 86,300 um2, aspect 1.49 to 1.51 | 359.640 x 239.760 um, 86,227 um2, 1.50 | floorplan report, runs 48 to 50 | met |
 | utilization at floorplan | 52% | 52.21% | floorplan report, runs 48 to 50 | met |
