@@ -632,3 +632,16 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - 231,011 after global route, without taps, fill and decap
      - not read
      - 24_mode_hold
+   * - 53
+     - f7b2869 (the mended RTL), flow of 9ec22e0 to the tree and of d54f89f from the global route, placed on
+       wirelength
+     - tree; global route running when recorded
+     - -42.3 / -265 placed; -35.9 after the tree
+     - -78.2 / -947 placed; -32.4 after the tree
+     - 4,088.8
+     - +5.0 ps at FF after the tree in func mode, before the shift pass
+     - none in the placement estimate (26.96%)
+     - not run
+     - 234,193 after the tree
+     - not read
+     - 25_mended_rtl
