@@ -46,9 +46,28 @@ The own clock check on run 53's tree (placement estimate) fails in every link mo
 The latest dev_clk sinks are again the E2W queue's macro clock pins, and the latest sw_clk sink is now a
 ``host_tx`` register.
 
+The first global route (stage of commit d54f89f, every mode loaded) has no overflow:
+
+.. code-block:: text
+
+   Total         12877279       4144049           32.18%             0 /  0 /  0
+   mode     corner clock        setup (ps)    hold (ps)
+   func     SS     dev_clk          -122.0          4.7
+   func     SS     sw_clk            -75.4         10.1
+   func     FF     dev_clk           205.7        -49.4
+   shift    SS     scan_clk         3662.6        -48.6
+   capture  SS     sw_clk            -77.7         10.1
+   hold func     FF       -49.4 ps, 422 endpoints below 0
+   hold shift    SS       -48.6 ps, 51 endpoints below 0
+   hold shift    FF       -49.4 ps, 692 endpoints below 0
+   hold capture  FF       -49.4 ps, 452 endpoints below 0
+
+Against run 51 (-95.8 / -110.5 ps) the first route is 20 ps better on sw_clk and 12 ps worse on dev_clk.
+
 Not run or not checked
 ----------------------
 
-The global route stage was still running when this record was written. Detailed routing, the ECO, the final
+Repair on the route's parasitics was still running when this record was written, so no figure after repair
+is given. Detailed routing, the ECO, the final
 views, extraction and the sign-off command have not run on this RTL, nor have the scan shift, controller and
 four-state simulations on its netlist.

@@ -635,12 +635,13 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
    * - 53
      - f7b2869 (the mended RTL), flow of 9ec22e0 to the tree and of d54f89f from the global route, placed on
        wirelength
-     - tree; global route running when recorded
-     - -42.3 / -265 placed; -35.9 after the tree
-     - -78.2 / -947 placed; -32.4 after the tree
+     - first global route; repair running when recorded
+     - -42.3 / -265 placed; -35.9 after the tree; -75.4 on the first route
+     - -78.2 / -947 placed; -32.4 after the tree; -122.0 on the first route
      - 4,088.8
-     - +5.0 ps at FF after the tree in func mode, before the shift pass
-     - none in the placement estimate (26.96%)
+     - +5.0 ps at FF after the tree in func mode; -49.4 ps at FF in func, shift and capture mode and -48.6 ps
+       at SS in shift mode on the first route
+     - none on the first route (32.18%)
      - not run
      - 234,193 after the tree
      - not read

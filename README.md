@@ -31,7 +31,8 @@ commits). That RTL mends the snoop order release (requests are let go by the ord
 never by an idle count), the loss of a peer's first flit after a link domain's reset, a reset held by the
 other link's drop, credits held back by the block's own control flits, and the W2E latency, each with a
 bench case that fails on the earlier RTL. Run 53 has taken it through placement and the tree (placed -42.3 ps on sw_clk and -78.2 ps on dev_clk,
-`runs/25_mended_rtl.rst`), and its global route was still running when this was written. Flow figures below come from runs 51 and 52, which place
+`runs/25_mended_rtl.rst`), and its first global route reads -75.4 ps on sw_clk and -122.0 ps on dev_clk with no
+overflow. Repair on the route was still running when this was written. Flow figures below come from runs 51 and 52, which place
 the RTL of commit 91455ac with the project's own link clock trees (run 51, `runs/23_own_clock_tree.rst`) and
 with the tree builder's (run 52, `runs/24_mode_hold.rst`), and from earlier runs where the table names them.
 
