@@ -10,7 +10,8 @@ enough detail to verify the block from it.
 Ports
 -----
 
-Every port is synchronous to the clock named in its row. The reset pins are asynchronous.
+Every port is synchronous to the clock named in its row. The reset pins are asynchronous. Each clock runs within 5% of
+its rated frequency. The flit rates and the latency limit are stated at the rated frequencies.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +277,7 @@ its data channel, bytes 0 to 15 first. The block always sends the four slots of 
 slots, directly after the slot that carries the line's head. When one slot carries several data heads, their
 lines follow it back to back in the order of the heads. A flit boundary and the flit's own header fields
 may fall between them. A receiver counts quarters per data channel, so it also accepts lines of the two data
-channels interleaved.
+channels interleaved. A peer sends each line after the slot that carries its head.
 
 West link: 256-byte flit
 ------------------------
@@ -465,7 +466,8 @@ Credits
 
 Credits count heads on header channels and lines on data channels. The block holds one set for each peer: it
 sends a head only with a credit of its channel in hand, and a line's head only when the whole line is in the
-queue and a line credit is in hand. It expects the same of each peer.
+queue and a line credit is in hand. It expects the same of each peer. The credits of one field that a peer has granted and
+the block has not yet used never exceed 1023.
 
 The capacity of a header channel is its number of queue entries, since an entry can hold as little as one
 head: 24 heads for headers 0, 1, 3 and 4, and 32 for header 2. Each data channel holds 32 lines. After a reset

@@ -90,11 +90,6 @@ earlier runs where the table names them.
 - The register gate's last capture pulse can end at 30 ns, the end of the 3-cycle scan_en hold, when scan_en
   changes at an unfavourable phase.
 - The E2W credit loop proofs end UNKNOWN (`make formal`), and 24 workload seeds miss a throughput limit.
-- The interface does not claim that lines may come before their heads: after a drain the unpacker's count of
-  heads waiting for lines cannot go below zero, so a line sent ahead of its head then pairs wrongly. It gives
-  no clock tolerance: at 5% below its rated frequency sw_clk gives a W2E latency above 15.33 ns on the bench
-  of commit 91455ac, and 5% above it 8.083 west cycles a flit. It gives no single credit ceiling, since the
-  1023 cap applies to two different counts.
 - The DRC deck's V5.M6.AUX.2 and V7.M8.AUX.2 fire on every cut under a horizontal M6 or M8, the grid's
   included; the sign-off drc check counts them among those stock blocks break (`runs/21_grid_vias.rst`).
 - Every miss stands in `signoff/pending`. Earlier findings and their history are in `runs/history.md`.
