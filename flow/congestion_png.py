@@ -106,5 +106,11 @@ with open(image_path, "wb") as file:
     file.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     file.write(chunk(b"IEND", b""))
 fullest = max(max(row) for row in usage)
+print(f"{'layer':<6} {'mean':>6} {'bins >= 80%':>12} {'bins >= 100%':>13}")
+for name in sorted(layers):
+    capacity, demand = layers[name]
+    shares = [value / capacity for row in demand for value in row]
+    print(f"{name:<6} {100 * sum(shares) / len(shares):5.1f}% {sum(share >= 0.8 for share in shares):12d} "
+          f"{sum(share >= 1.0 for share in shares):13d}")
 print(f"{image_path}: {width} x {height} pixels, bins of {bin_microns} um, "
       f"fullest bin {100 * fullest:.0f}% of its tracks")

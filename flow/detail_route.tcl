@@ -75,8 +75,9 @@ set_debug_level DRT snapshot 1
 set pruner [exec sh -c "while kill -0 [pid] 2>/dev/null; do ls -t $snapshots/call*/drt_iter*.odb 2>/dev/null | tail -n +4 | xargs -r rm -f; sleep 30; done" &]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# No iteration cap: the router runs until it converges.
-route_with_retry -output_drc $reports/9_drt_drc.rpt -verbose 1
+# No iteration cap: the router runs until it converges. A marker report after every iteration shows where
+# the violations that remain lie (flow/marker_map.py).
+route_with_retry -output_drc $reports/9_drt_drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # markers by rule and layer
 set counts [dict create]

@@ -1,0 +1,41 @@
+# A first global route of the tree database with other layer adjustments, outside the flow's stages, to judge
+# them before a whole route stage runs. TRIAL names the folder under the build, and TRIAL_ADJUSTMENTS gives
+# layer and share pairs as flow/global_route.tcl does.
+source flow/settings.tcl
+set trial_threads [expr {[info exists ::env(TRIAL_THREADS)] ? $::env(TRIAL_THREADS) : 4}]
+set_thread_count $trial_threads
+set trial $::env(TRIAL)
+set layer_adjustments $::env(TRIAL_ADJUSTMENTS)
+set trial_dir $build_dir/trials/$trial
+file mkdir $trial_dir
+
+read_db $build_dir/7_cts.odb
+suppress_message STA 1212
+set mode_constraints $build_dir/sdc/7_cts
+source flow/scenes.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set start [clock seconds]
+tee -variable first_route [list global_route -allow_congestion -verbose -congestion_iterations 40 \
+    -congestion_report_file $trial_dir/congestion.rpt]
+set route_minutes [expr {([clock seconds] - $start) / 60.0}]
+grt::write_segments $trial_dir/segments
+estimate_parasitics -global_routing
+
+set report [open $trial_dir/first_route.txt w]
+puts $report "first global route of 7_cts.odb, layer adjustments $layer_adjustments, $trial_threads threads,\
+    [format %.1f $route_minutes] min"
+foreach line [split $first_route \n] {
+    if {[regexp {^(Layer|-{5}|M\d|Total)} [string trim $line]] ||
+        [regexp {(Total wirelength|Total number of vias|overflow)} $line]} {
+        puts $report $line
+    }
+}
+puts $report ""
+puts $report [join [scene_slacks] \n]
+close $report
