@@ -39,3 +39,6 @@ foreach line [split $first_route \n] {
 puts $report ""
 puts $report [join [scene_slacks] \n]
 close $report
+
+# The trial's database can be given to flow/detail_route.tcl as 8_grt.odb of a scratch build folder.
+write_db $trial_dir/8_grt.odb
