@@ -1040,6 +1040,7 @@ module aegaeon_fcp_tb;
     reset_with_single_entries(victim, survivor);
     first_flit_after_reset(victim, survivor);
     reset_other_down(victim, survivor);
+    line_across_drain(victim, survivor);
   endtask
 
   task automatic set_reset(input link_agent agent, input bit level);
@@ -1247,6 +1248,65 @@ module aegaeon_fcp_tb;
 
     // the credits spent on what waited for the link are not lost
     block_credit_exact(survivor, victim);
+  endtask
+
+  // The peer that stays up splits a line over two flits, and the second is still open when the other domain's
+  // reset and the drain are over: its link drops after the first beat and rises 850 ns later, or the flit is held
+  // open for as long and ends with a bad CRC. The head comes with the first two quarters, or alone in the last
+  // slot of the flit before. The rest of that line must be dropped with its head, and the next head of the
+  // channel must arrive with its own line.
+  task automatic line_across_drain(input link_agent victim, input link_agent survivor);
+    for (int round = 0; round < 4; round++) begin
+      bit cut = round % 2 == 0;
+      bit alone = round >= 2;
+      string form = cut ? "cut" : "held open";
+      string head = alone ? "alone" : "with two quarters";
+      logic [3:0] codes [$];
+      realtime limit;
+      settle(8000.0, "settle_reset");
+
+      // the head in the last slot, or with its first two quarters in the last three
+      for (int s = 0; s < survivor.slot_count - (alone ? 1 : 3); s++) codes.push_back(FMT_EMPTY);
+      codes.push_back(FMT_S2X4);
+      edge_of(survivor);
+      survivor.flit_heads_max = 1;
+      survivor.force_flit(codes);
+      survivor.pause_seq = (survivor.next_seq + 1) % survivor.seq_modulus;
+      survivor.pause_cycles = int'(850.0 / survivor.period_ns);
+      survivor.pause_cut = cut;
+      survivor.enqueue(2, 1);
+      limit = $realtime + 1000.0;
+      while (survivor.pause_seq >= 0 && $realtime < limit) #1;
+      check("line_drain_formed", survivor.pause_seq < 0,
+            $sformatf("%s: the flit after the head was not sent within 1 us", survivor.name));
+
+      #20;
+      score_mark_optional();
+      set_reset(victim, 0);
+      victim.enter_hold();
+      #300;
+      edge_of(victim);
+      victim.release_request = 1;
+      victim.release_probe = 1;
+      if (victim.side == WEST) @(posedge sw_clk);
+      else @(posedge dev_clk);
+      set_reset(victim, 1);
+      limit = $realtime + 3000.0;
+      while (!victim.alive && $realtime < limit) #10;
+      check("link_restart", victim.alive, $sformatf("%s link did not restart within 3 us", victim.name));
+      check("line_drain_formed", survivor.tx_pause > 0 || !survivor.link_up,
+            $sformatf("%s: the split flit was over before the %s link restarted", survivor.name, victim.name));
+
+      // the next head of the channel, once the split flit has failed and been replayed
+      limit = $realtime + 2000.0;
+      while ((survivor.tx_pause > 0 || !survivor.link_up || survivor.resume_wait > 0 ||
+              survivor.replay_buffer.size() > 0) && $realtime < limit) #10;
+      edge_of(survivor);
+      survivor.flit_heads_max = 0;
+      survivor.enqueue(2, 1);
+      settle(8000.0, "settle_reset");
+      $display("%t %s line across the drain: flit %s, head %s", $realtime, survivor.name, form, head);
+    end
   endtask
 
   task automatic threshold_gap(input link_agent agent, input int threshold, output longint gap);

@@ -68,6 +68,9 @@ package link_agent_pkg;
     bit release_probe;
     bit release_grant;
     int link_down_request;
+    int pause_seq = -1;
+    int pause_cycles;
+    bit pause_cut;
 
     // pins
     bit out_valid;
@@ -197,6 +200,10 @@ package link_agent_pkg;
     // transmit beats of a flit lost on the wire
     bit tx_lost;
 
+    // a new flit held after its first beat, and whether the link drops meanwhile
+    int tx_pause;
+    bit tx_cut;
+
     function new(input int link_side, input real period);
       side = link_side;
       period_ns = period;
@@ -238,6 +245,8 @@ package link_agent_pkg;
       accepted_flits.delete();
       stale_run = 0;
       tx_lost = 0;
+      tx_pause = 0;
+      tx_cut = 0;
       wire_valid.delete();
       wire_sof.delete();
       wire_data.delete();
@@ -492,9 +501,11 @@ package link_agent_pkg;
         lose_tx_next--;
       end else if (corrupt) begin
         int bit_index = random_below(side == EAST ? 544 : 2000);
+        // the first beat of a flit held open stays as sent, so the crc takes the flip
+        if (tx_pause > 0) bit_index = side == EAST ? 528 + random_below(16) : 1936 + random_below(64);
         tx_bits[bit_index] = ~tx_bits[bit_index];
         bad_injected++;
-      end else begin
+      end else if (!tx_cut) begin
         if (flit.nak && flit.rtg != rtg_delivered) block_rewinds_expected++;
         rtg_delivered = flit.rtg;
         ack_cycles.push_back(cycle + beats + wire_delay);
@@ -642,7 +653,13 @@ package link_agent_pkg;
           replay_buffer.push_back(flit);
           protocol_sent++;
           last_new_cycle = cycle;
-          launch(flit, corrupt_this(flit.seq, 1));
+          // a flit held open ends with a bad crc, and a cut flit never ends
+          if (flit.seq == 7'(pause_seq)) begin
+            pause_seq = -1;
+            tx_pause = pause_cycles;
+            tx_cut = pause_cut;
+          end
+          launch(flit, corrupt_this(flit.seq, 1) || (tx_pause > 0 && !tx_cut));
           if (filled) tx_gap = flit_gap;
           return;
         end
@@ -1056,11 +1073,27 @@ package link_agent_pkg;
       end
 
       if (hold) tx_beat = -1;
+
+      // a flit cut after its first beat by a drop of the link
+      if (tx_beat == 1 && tx_cut) begin
+        link_up = 0;
+        link_down_count = tx_pause;
+        down_check_from = cycle + 12;
+        down_check_until = cycle + tx_pause;
+        tx_pause = 0;
+        tx_cut = 0;
+        tx_beat = -1;
+      end
+
       if (tx_beat < 0) begin
         if (tx_gap > 0) tx_gap--;
         else start_next_flit();
       end
-      if (tx_beat >= 0) begin
+      if (tx_beat == 1 && tx_pause > 0) begin
+        tx_pause--;
+        out_valid = 0;
+        out_sof = 0;
+      end else if (tx_beat >= 0) begin
         out_valid = !tx_lost;
         out_sof = tx_beat == 0;
         out_data = side == EAST ? tx_bits[272*tx_beat +: 272] : {16'h0, tx_bits[256*tx_beat +: 256]};
