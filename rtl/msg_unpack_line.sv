@@ -114,7 +114,7 @@ module msg_unpack_line #(
   logic [6:0] owed_back;
 
   assign line_back = copy ? line_state : line_kept;
-  assign owed_back = copy ? owed_state : owed_kept;
+  assign owed_back = copy ? owed_state : (draining ? pairs_kept : owed_kept);
 
   // quarters of this cycle, lane 0 first
   logic [1:0] second_quarter;
@@ -223,6 +223,8 @@ module msg_unpack_line #(
     end
   end
 
+  // the committed copies take the drain's drops as well, because a flit that
+  // stays open across the drain rolls back to them when it fails.
   always_ff @(posedge clk) begin
     if (rst) begin
       quarter_state <= '0;
@@ -247,6 +249,9 @@ module msg_unpack_line #(
         dropping_kept <= dropping_state;
         pairs_kept <= pairs_state;
         owed_kept <= owed_state;
+      end else if (draining) begin
+        dropping_kept <= quarter_kept != '0;
+        owed_kept <= pairs_kept;
       end
     end
   end
