@@ -26,11 +26,13 @@ blockages (the keep-out and the pin channels) hatched.
 ## Status
 
 The block is not signed off: no `make signoff` has reached a verdict. The RTL and its checks pass on commit
-f7b2869 and later (the bench, mutants, coverage, internal checks and the other rows below name their
-commits). That RTL mends the snoop order release (requests are let go by the order of the responses chosen,
-never by an idle count), the loss of a peer's first flit after a link domain's reset, a reset held by the
-other link's drop, credits held back by the block's own control flits, and the W2E latency, each with a
-bench case that fails on the earlier RTL. Run 53 has taken it through placement, the tree and the global
+ced75a2 and later (the bench, mutants, coverage, internal checks and the other rows below name their
+commits). The RTL of commit f7b2869 mends the snoop order release (requests are let go by the order of the
+responses chosen, never by an idle count), the loss of a peer's first flit after a link domain's reset, a
+reset held by the other link's drop, credits held back by the block's own control flits, and the W2E latency.
+Commit ced75a2 mends the line unpacker's roll back after a drain (the rest of a line whose head was dropped
+is dropped too when its flit stays open across the drain and then fails). Each mend has a bench case that
+fails on the earlier RTL. Run 53 has taken the RTL of f7b2869 through placement, the tree and the global
 route with repair in every mode (`runs/25_mended_rtl.rst`, `runs/26_routed_mended_rtl.rst`): -60.0 ps on
 sw_clk and -51.6 ps on dev_clk at SS after repair, hold met at SS and FF in every mode in the stage's own
 session, no overflow. Its detailed route was still converging when this was written (55,480 violations after 8 iterations, 3.4 hours at 14 threads).
@@ -43,13 +45,13 @@ earlier runs where the table names them.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| bench | every run passes | 12 of 12 runs, 18 of 18 items | `make test`, commit f7b2869 and later | met |
+| bench | every run passes | 12 of 12 runs, 18 of 18 items | `make test`, commit ced75a2 | met |
 | west and east throughput | 8.0 sw_clk and 2.0 dev_clk cycles per flit | 8.000 and 2.000 on the bench's seed; 24 of workload seeds 1 to 500 miss one of them (8.083 to 8.250, 2.025), 20 with the RTL of 91455ac on the same bench | workload run, `make seed-sweep`, commit 90cc5de | met on the bench's seed, open over seeds |
 | W2E latency | 15.33 ns | 13.549 ns worst over 600 trials at random phase (a head in slot 14, in slot 1, M2S RwD and H2D data first) | workload run, commits 7066564 and ce01fe7 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commit f7b2869 | met |
-| coverage | 90% of lines and branches | 99.2% and 97.8% | `make coverage`, commit f7b2869 | met |
-| internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commits f7b2869 and e67a870 | met |
-| synchronizer sources | each apb_clk synchronizer bit from a link domain comes from one flop | 26 of 26 bits; the OR form fails on its eight in-reset bits | `make sync-source`, commit f7b2869 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commit ced75a2 | met |
+| coverage | 90% of lines and branches | 99.2% and 97.8% | `make coverage`, commit ced75a2 | met |
+| internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commit ced75a2 | met |
+| synchronizer sources | each apb_clk synchronizer bit from a link domain comes from one flop | 26 of 26 bits; the OR form fails on its eight in-reset bits | `make sync-source`, commit ced75a2 | met |
 | controller simulation | two full-width pulses per request, no runt, on each controller and the register gate | 200 of 200 on all three, on the RTL and the synthesized netlist; four broken copies caught | `make occ-sim`, `make occ-sim-negative`, commit 743cf49 | met before layout |
 | outline | 86,000 to 86,300 um2, aspect 1.49 to 1.51 | 359.640 x 239.760 um, 86,227 um2, 1.50 | floorplan report, runs 48 to 50 | met |
 | utilization at floorplan | 52% | 52.21% | floorplan report, runs 48 to 50 | met |
