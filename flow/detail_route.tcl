@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/route_retry.tcl
 # Detailed routing runs alone on the machine, in a stage of its own that starts from the saved global route.
 # Run 23's first iteration took 32.2 GB at 12 threads, which leaves room for two more.
-set route_threads 14
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
 set_thread_count $route_threads
 set reports $build_dir/reports
 set block_input $build_dir/8_grt.odb
