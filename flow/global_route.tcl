@@ -18,11 +18,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set legal_reach {100 100}
 
 # routing resources
-# M2 carries half its tracks in demand, and M3 over 40%, before any adjustment. With the platform's 0.25 on
-# every layer the router still overflowed, and each of its extra passes took about 3 minutes, so only a tenth
-# is kept back here. M6 is the only layer that crosses the macros east to west, so it keeps every track, and
-# M4 half of its tenth: with a tenth on both, 231 and 60 overflows stayed there (run 15).
-set layer_adjustments {M2 0.1 M3 0.1 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
+# A tenth kept back on M2 and M3 left them at 49% and 45% of their tracks and M5 to M7 at a quarter or less,
+# and the detailed route had 209,499 violations after its first iteration, nearly all on M2 to M4 (run 53).
+# With a third kept back on M2 and M3 and a fifth on M4 the long nets climb to M5 to M7 (M7 from 4% to 11%),
+# and the first iteration left 113,013 (route trial mid). M6 is the only layer that crosses the macros east to
+# west, so it keeps every track.
+set layer_adjustments {M2 0.35 M3 0.35 M4 0.2 M5 0.1 M6 0.0 M7 0.0}
 dict for {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
