@@ -17,7 +17,7 @@ parasitics: $(foreach corner,$(PARASITICS_CORNERS),$(FLOW_BUILD)/spef/final_$(co
 limited = $(PYTHON) flow/run_limited.py $(BACKEND_MEMORY_GB) $(FLOW_BUILD)/logs/$(1).memory /usr/bin/time -v
 
 # clock trees and repair with propagated clocks, then the scan_clk tree and shift hold
-$(FLOW_HASH)/7_cts: $(FLOW_BUILD)/6_dpl.odb flow/cts.tcl flow/clock_tree.tcl flow/shift_mode.py flow/run_limited.py constraints/func.sdc constraints/shift.sdc $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/7_cts: $(FLOW_BUILD)/6_dpl.odb flow/cts.tcl flow/padding.tcl flow/clock_tree.tcl flow/shift_mode.py flow/run_limited.py constraints/func.sdc constraints/shift.sdc $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_HASH)/7_cts
 	$(call run,7_cts,$(call limited,7_cts) $(OPENROAD) flow/cts.tcl)
@@ -32,7 +32,7 @@ endef
 $(foreach stage,7_cts 9_drt,$(foreach mode,$(FLOW_MODES),$(eval $(call mode_sdc_rule,$(stage),$(mode)))))
 
 # global route, repair on its parasitics in every mode, antennas
-$(FLOW_HASH)/8_grt: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/scenes.tcl flow/run_limited.py $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/sdc/7_cts_$(mode).sdc) $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/8_grt: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/padding.tcl flow/scenes.tcl flow/run_limited.py $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/sdc/7_cts_$(mode).sdc) $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/8_grt.odb: $(FLOW_HASH)/8_grt
 	$(call run,8_grt,$(call limited,8_grt) $(OPENROAD) flow/global_route.tcl)
@@ -63,7 +63,7 @@ $(FLOW_BUILD)/9_drt.odb: $(FLOW_HASH)/9_drt
 
 # The last violations are repaired on the routed database, with parasitics extracted from its wires, and
 # only the nets of new, moved or resized cells are routed again.
-$(FLOW_HASH)/9_eco: $(FLOW_BUILD)/9_drt.odb flow/eco.tcl flow/route_retry.tcl flow/net_names.tcl flow/scenes.tcl flow/run_limited.py $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/sdc/9_drt_$(mode).sdc) $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/9_eco: $(FLOW_BUILD)/9_drt.odb flow/eco.tcl flow/padding.tcl flow/route_retry.tcl flow/net_names.tcl flow/scenes.tcl flow/run_limited.py $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/sdc/9_drt_$(mode).sdc) $(FLOW_TIMER_LIBS) $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_HASH)/9_eco
 	$(call run,9_eco,$(call limited,9_eco) $(OPENROAD) flow/eco.tcl)

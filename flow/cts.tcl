@@ -5,6 +5,7 @@ set block_input $build_dir/6_dpl.odb
 # Setup is judged at SS and hold at FF, so both corners are loaded. The design has no generated clock, whose
 # latency would mix the corners in one session.
 read_db $block_input
+source flow/padding.tcl
 suppress_message STA 1212
 define_corners slow fast
 foreach lib [kit_libs SS] {

@@ -3,6 +3,7 @@ source flow/settings.tcl
 set_thread_count 6
 set stage_input $build_dir/5_stitch.odb
 source flow/load.tcl
+source flow/padding.tcl
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 

@@ -7,6 +7,7 @@ set reports $build_dir/reports
 set platform_rules $platform/rcx_patterns.rules
 
 read_db $build_dir/9_drt.odb
+source flow/padding.tcl
 suppress_message STA 1212
 set mode_constraints $build_dir/sdc/9_drt
 source flow/scenes.tcl

@@ -77,7 +77,7 @@ $(FLOW_BUILD)/place_mode: FORCE
 	@mkdir -p $(@D)
 	@echo "timing_driven $(PLACE_TIMING)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(FLOW_HASH)/5_gpl: $(FLOW_BUILD)/4_scan.odb $(FLOW_BUILD)/place_mode flow/global_place.tcl flow/load.tcl constraints/func.sdc $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/5_gpl: $(FLOW_BUILD)/4_scan.odb $(FLOW_BUILD)/place_mode flow/global_place.tcl flow/load.tcl flow/padding.tcl constraints/func.sdc $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/5_gpl.odb: $(FLOW_HASH)/5_gpl
 	$(call run,5_gpl,$(OPENROAD) flow/global_place.tcl)
@@ -90,7 +90,7 @@ $(FLOW_BUILD)/5_stitch.odb: $(FLOW_HASH)/5_stitch
 $(FLOW_REPORTS)/scan_stitch.txt: $(FLOW_BUILD)/5_stitch.odb
 
 # repair and detailed placement
-$(FLOW_HASH)/6_dpl: $(FLOW_BUILD)/5_stitch.odb flow/detail_place.tcl flow/load.tcl constraints/func.sdc $(FLOW_SETTINGS) FORCE
+$(FLOW_HASH)/6_dpl: $(FLOW_BUILD)/5_stitch.odb flow/detail_place.tcl flow/load.tcl flow/padding.tcl constraints/func.sdc $(FLOW_SETTINGS) FORCE
 	$(stamp)
 $(FLOW_BUILD)/6_dpl.odb: $(FLOW_HASH)/6_dpl
 	$(call run,6_dpl,$(OPENROAD) flow/detail_place.tcl)

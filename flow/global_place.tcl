@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set stage_input $build_dir/4_scan.odb
 source flow/load.tcl
+source flow/padding.tcl
 read_sdc constraints/func.sdc
 set place_density 0.62
 set cell_padding 1

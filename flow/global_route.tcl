@@ -4,6 +4,7 @@ set block_input $build_dir/7_cts.odb
 set reports $build_dir/reports
 
 read_db $block_input
+source flow/padding.tcl
 suppress_message STA 1212
 set mode_constraints $build_dir/sdc/7_cts
 source flow/scenes.tcl

@@ -17,6 +17,7 @@ def tcl(command):
 tcl("source flow/settings.tcl")
 tcl("set_thread_count $threads")
 tcl(f"read_db {source}")
+tcl("source flow/padding.tcl")
 tcl("suppress_message STA 1212")
 tcl(f"define_corners {' '.join(corners)}")
 for corner, kit_corner in corners.items():
