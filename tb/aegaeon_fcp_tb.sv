@@ -564,13 +564,82 @@ module aegaeon_fcp_tb;
     end
   endtask
 
+  // header rate, heads of headers 0, 1 and 3 alone, every credit field of both peers at 255
+  // An interval between first beats of flits that carry messages counts only while a head sent to the block
+  // 40 ns or more before the second flit could start is still owed. Once the backlog of a stall is out, the
+  // flits wait on the peer's credits and not on the block.
+  localparam int HEADER_ROUNDS = 4;
+  localparam real HEADER_STALL_NS = 1500.0;
+  localparam real HEADER_DRAIN_NS = 400.0;
+  localparam real HEADER_WAITED_NS = 40.0;
+
+  task automatic header_drain(input link_agent agent, inout longint cycles, inout int intervals,
+                              inout longint longest);
+    agent.ready_percent = 0;
+    #(HEADER_STALL_NS);
+    agent.record_cycles.delete();
+    agent.record_times.delete();
+    agent.record_oldest.delete();
+    agent.record_from = agent.cycle + 1;
+    agent.record_on = 1;
+    agent.ready_percent = 100;
+    #(HEADER_DRAIN_NS);
+    agent.record_on = 0;
+
+    for (int k = 1; k < agent.record_cycles.size(); k++) begin
+      longint gap = agent.record_cycles[k] - agent.record_cycles[k - 1];
+      realtime due = agent.record_times[k - 1] + agent.beats * agent.period_ns;
+      if (agent.record_oldest[k] <= due - HEADER_WAITED_NS) begin
+        cycles += gap;
+        intervals++;
+        if (gap > longest) longest = gap;
+      end
+    end
+  endtask
+
+  task automatic measure_header_rate(output real west_rate, output real east_rate);
+    longint cycles [2] = '{0, 0};
+    int intervals [2] = '{0, 0};
+    longint longest [2] = '{0, 0};
+    for (int i = 0; i < FIELDS; i++) begin
+      host.give_back(i, 255 - host.peer_capacity[i]);
+      device.give_back(i, 255 - device.peer_capacity[i]);
+    end
+    for (int c = 0; c < 5; c++) begin
+      host.channel_weight[c] = c == 0 || c == 1 || c == 3 ? 8 : 0;
+      device.channel_weight[c] = c == 0 || c == 1 || c == 3 ? 8 : 0;
+    end
+    host.dense_mode = 1;
+    device.dense_mode = 1;
+    host.generate_depth = 64;
+    device.generate_depth = 64;
+    traffic(100);
+    #300;
+
+    for (int round = 0; round < HEADER_ROUNDS; round++) begin
+      header_drain(host, cycles[WEST], intervals[WEST], longest[WEST]);
+      header_drain(device, cycles[EAST], intervals[EAST], longest[EAST]);
+    end
+    check("header_rate_measured", intervals[WEST] >= 8 && intervals[EAST] >= 24,
+          $sformatf("%0d west and %0d east intervals with a head waiting", intervals[WEST], intervals[EAST]));
+    west_rate = intervals[WEST] > 0 ? real'(cycles[WEST]) / intervals[WEST] : 99.0;
+    east_rate = intervals[EAST] > 0 ? real'(cycles[EAST]) / intervals[EAST] : 99.0;
+    $display("header rate: west %0.3f sw_clk cycles a flit over %0d intervals, longest %0d; east %0.3f dev_clk cycles over %0d intervals, longest %0d",
+             west_rate, intervals[WEST], longest[WEST], east_rate, intervals[EAST], longest[EAST]);
+  endtask
+
   task automatic test_workload();
     real latency;
     real west_rate;
     real east_rate;
+    real header_west_rate;
+    real header_east_rate;
     realtime limit;
     require("formats_west");
     require("formats_east");
+    require("header_rate_measured");
+    require("header_west_rate");
+    require("header_east_rate");
     bring_up();
 
     measure_latency(latency);
@@ -617,6 +686,14 @@ module aegaeon_fcp_tb;
       check("formats_west", host.formats_sent[code] > 0, $sformatf("west peer never sent %s", format_name(4'(code))));
       check("formats_east", device.formats_sent[code] > 0, $sformatf("east peer never sent %s", format_name(4'(code))));
     end
+
+    measure_header_rate(header_west_rate, header_east_rate);
+    $display("FIGURE header_west_tx_cycles_per_flit %0.3f", header_west_rate);
+    $display("FIGURE header_east_tx_cycles_per_flit %0.3f", header_east_rate);
+    check("header_west_rate", header_west_rate <= 8.0,
+          $sformatf("%0.3f sw_clk cycles per west flit of heads alone", header_west_rate));
+    check("header_east_rate", header_east_rate <= 2.0,
+          $sformatf("%0.3f dev_clk cycles per east flit of heads alone", header_east_rate));
     quiet_traffic();
     settle(8000.0, "settle_traffic");
     check_counters(0, 0);

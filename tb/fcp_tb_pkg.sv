@@ -80,6 +80,7 @@ package fcp_tb_pkg;
     logic optional_entry;
     int serial;
     int ch1_before;
+    longint sent_ps;
   } expect_t;
 
   // random numbers
@@ -369,6 +370,7 @@ package fcp_tb_pkg;
     entry.optional_entry = optional_window[direction];
     entry.serial = sent_heads[direction][channel];
     entry.ch1_before = sent_heads[direction][1];
+    entry.sent_ps = longint'($realtime * 1000.0);
     sent_heads[direction][channel] += 1;
     expected[direction][channel].push_back(entry);
   endfunction
@@ -456,6 +458,21 @@ package fcp_tb_pkg;
     for (int c = 0; c < 5; c++)
       foreach (expected[direction][c][i]) if (!expected[direction][c][i].optional_entry) count++;
     return count + line_wait[direction][0].size() + line_wait[direction][1].size();
+  endfunction
+
+  // send time of the oldest head still owed in a direction, or 1 ms when none is
+  function automatic realtime score_oldest_sent(input int direction);
+    realtime oldest = 1.0e6;
+    for (int c = 0; c < 5; c++) begin
+      foreach (expected[direction][c][i]) begin
+        if (!expected[direction][c][i].optional_entry) begin
+          realtime sent = expected[direction][c][i].sent_ps / 1000.0;
+          if (sent < oldest) oldest = sent;
+          break;
+        end
+      end
+    end
+    return oldest;
   endfunction
 
   function automatic void score_final();

@@ -62,6 +62,8 @@ package link_agent_pkg;
     bit record_on;
     longint record_from;
     longint record_cycles [$];
+    realtime record_times [$];
+    realtime record_oldest [$];
     longint down_check_from;
     longint down_check_until;
     bit release_request;
@@ -906,7 +908,11 @@ package link_agent_pkg;
         for (int s = 0; s < slot_count; s++) if (flit.format[s] != FMT_EMPTY) content = 1;
         check($sformatf("empty_flit_credit_%s", name), content || flit.credit != '0,
               $sformatf("%s seq %0d: protocol flit with every slot empty and no credit returns", name, flit.seq));
-        if (record_on && content && rx_sof_cycle >= record_from) record_cycles.push_back(rx_sof_cycle);
+        if (record_on && content && rx_sof_cycle >= record_from) begin
+          record_cycles.push_back(rx_sof_cycle);
+          record_times.push_back(rx_sof_time);
+          record_oldest.push_back(score_oldest_sent(in_direction));
+        end
         original.ack = 0;
         original.nak = 0;
         original.rtg = 0;
