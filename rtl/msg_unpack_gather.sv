@@ -333,6 +333,19 @@ module msg_unpack_gather #(
   assign bank_back = copy ? bank_state : bank_kept;
   assign pointer_back = copy ? pointer_state : pointer_kept;
 
+  // The seal waits until the reader has taken every entry of the channel, as
+  // far as the writer has seen. Under load a sealed entry would be read no
+  // sooner and would spend a packer slot on a few heads.
+  logic vacant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vacant <= 1'b0;
+    end else begin
+      vacant <= pointer_state == rptr;
+    end
+  end
+
   // entries, the first to the next bank
   // a flush comes only in a cycle without heads, so it is always a first
   // entry, and it waits while that entry is not free. A seal at the end of a
@@ -352,7 +365,7 @@ module msg_unpack_gather #(
   assign one = !draining && (undo ? one_kept : one_state);
   assign two = !draining && (undo ? two_kept : two_state);
   assign flushed = flush && !fill[0] && free_first;
-  assign sealed = seal && open_state && !one && free_first;
+  assign sealed = seal && open_state && vacant && !one && free_first;
   assign first = one || flushed || sealed;
   assign odd = (one && !two) ^ (flushed || sealed);
 
