@@ -56,6 +56,11 @@ package fcp_pkg;
   localparam logic [3:0] FMT_S1S1S2S2 = 4'd14;
   localparam logic [3:0] FMT_R0R4 = 4'd15;
 
+  // formats with a data quarter or a place for a data head
+  localparam logic [15:0] LINE_FORMATS = (16'd1 << FMT_DATA0) | (16'd1 << FMT_DATA1) | (16'd1 << FMT_R4R4)
+                                       | (16'd1 << FMT_S2X4) | (16'd1 << FMT_R4S1S1) | (16'd1 << FMT_R0S2S2)
+                                       | (16'd1 << FMT_R4S2S2) | (16'd1 << FMT_S1S1S2S2) | (16'd1 << FMT_R0R4);
+
   // flit types
   localparam logic [1:0] FLIT_CONTROL = 2'd0;
   localparam logic [1:0] FLIT_PROTOCOL = 2'd1;
