@@ -81,31 +81,22 @@ module dev_tx
   end
 
   // the flit register loads the gather stage together with the slots taken
-  // this cycle, which saves a cycle on every flit. It also loads as the flit
-  // ahead leaves, unless a format that can open a line has come in (lined),
-  // because the quarters of an open line must run to the end of the flit.
+  // this cycle, which saves a cycle on every flit. As on the west, it also
+  // loads as the flit ahead leaves while no slot that can open or carry a
+  // line is offered.
   logic flit_full;
   logic flit_done;
   logic flit_free;
-  logic lined;
-  logic lined_next;
+  logic line_offered;
   logic close;
   logic [SLOTS-1:0][127:0] flit_data;
   logic [SLOTS-1:0][3:0] flit_format;
 
   assign flit_free = !flit_full | flit_done;
-  assign lined_next = lined | tx_slot_valid[0] & LINE_FORMATS[tx_slot_format[0]]
-                    | tx_slot_valid[1] & LINE_FORMATS[tx_slot_format[1]];
+  assign line_offered = tx_slot_valid[0] & LINE_FORMATS[tx_slot_format[0]]
+                      | tx_slot_valid[1] & LINE_FORMATS[tx_slot_format[1]];
   assign close = active & flit_free & gather_total != 2'd0
-               & (gather_total == 2'(SLOTS) | offered == 2'd0 | flit_done & !lined_next);
-
-  always_ff @(posedge clk) begin
-    if (rst | close) begin
-      lined <= 1'b0;
-    end else begin
-      lined <= lined_next;
-    end
-  end
+               & (gather_total == 2'(SLOTS) | offered == 2'd0 | flit_done & !line_offered);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -56,7 +56,7 @@ package fcp_pkg;
   localparam logic [3:0] FMT_S1S1S2S2 = 4'd14;
   localparam logic [3:0] FMT_R0R4 = 4'd15;
 
-  // formats with a data quarter or a place for a data head
+  // formats with a data quarter or a place for a data head, which can open or carry a line
   localparam logic [15:0] LINE_FORMATS = (16'd1 << FMT_DATA0) | (16'd1 << FMT_DATA1) | (16'd1 << FMT_R4R4)
                                        | (16'd1 << FMT_S2X4) | (16'd1 << FMT_R4S1S1) | (16'd1 << FMT_R0S2S2)
                                        | (16'd1 << FMT_R4S2S2) | (16'd1 << FMT_S1S1S2S2) | (16'd1 << FMT_R0R4);

@@ -92,15 +92,16 @@ module host_tx
   // close a flit when it is full or the stream has nothing this cycle, so a
   // lone message never waits for the rest of a flit. It also closes as the
   // flit ahead issues its last beat, so the link never idles while slots
-  // wait, unless a format that can open a line has come in (lined), because
-  // the quarters of an open line must run to the end of the flit.
+  // wait, but not while a slot that can open or carry a line is offered,
+  // because the quarters of an open line must run to the end of the flit.
+  // The packer sends the quarters right behind their head, so no line is
+  // open in the gather while no such slot is offered.
   logic send_full;
   logic send_done;
   logic send_free;
   logic gather_some;
   logic gather_full;
-  logic lined;
-  logic lined_next;
+  logic line_offered;
   logic close;
   logic [SLOTS-1:0][127:0] send_data;
   logic [SLOTS-1:0][3:0] send_format;
@@ -108,17 +109,9 @@ module host_tx
   assign send_free = !send_full | send_done;
   assign gather_some = !at[0] | take_one;
   assign gather_full = at[SLOTS] | (at[SLOTS-1] & take_one) | (at[SLOTS-2] & take_two);
-  assign lined_next = lined | tx_slot_valid[0] & LINE_FORMATS[tx_slot_format[0]]
-                    | tx_slot_valid[1] & LINE_FORMATS[tx_slot_format[1]];
-  assign close = active & send_free & gather_some & (gather_full | !tx_slot_valid[0] | send_done & !lined_next);
-
-  always_ff @(posedge clk) begin
-    if (rst | close) begin
-      lined <= 1'b0;
-    end else begin
-      lined <= lined_next;
-    end
-  end
+  assign line_offered = tx_slot_valid[0] & LINE_FORMATS[tx_slot_format[0]]
+                      | tx_slot_valid[1] & LINE_FORMATS[tx_slot_format[1]];
+  assign close = active & send_free & gather_some & (gather_full | !tx_slot_valid[0] | send_done & !line_offered);
 
   always_ff @(posedge clk) begin
     if (rst) begin
