@@ -155,10 +155,29 @@ must keep its transmitter at the full flit rate, 8.0 sw_clk cycles a flit on the
 on the east, counted as the cycles between the first beats of successive flits that carry messages, while a
 message waits to be sent and tx_ready stays high.
 
+Each transmitter gathers the packer's slots into the next flit while the flit ahead goes out. It closes the
+gathered flit when the flit is full, when the packer offers no slot in a cycle, or as the flit ahead issues its
+last beat. The last case applies only while the packer offers no slot whose format can open or carry a line
+(a data slot, or a format with a place for a header 2 or header 4 head), because the quarters of a line opened
+in a flit must run to its end. The packer sends the quarters right behind their head, so no line is open in
+the gathered flit while no such slot is offered. A packer that offers slots below the full rate therefore still
+starts a flit of heads every 8 sw_clk or 2 dev_clk cycles, instead of leaving the link idle until the gathered
+flit is full.
+
+The workload run also measures the rate with heads of headers 0, 1 and 3 alone at the full rate both ways
+and every credit field of both peers at 255. Ready is held low for 1.5 us on one link at a time, four times
+on each, and the rate is taken while the backlog drains. An interval counts only while a head that was sent
+to the block 40 ns or more before the later flit could start is still owed, because once the backlog is out
+the flits wait on the peer's credits. The west figure is held to 8.0. The east figure is reported only, since a
+read of header 0 entries whose requests wait on their tags is dropped and read again, which can leave the W2E
+packer's window empty for about three cycles and misses 2.0 on most seeds.
+
 Heads are gathered by channel into entries. A full entry is queued for writing at once. A partial entry is
-written at the end of a flit only when the write skid is empty, so that every flit can commit what it carried
-without waiting. Otherwise it stays and goes on filling in the next flit. Flushes therefore use only write
-cycles that full entries leave free, and the write rate of full entries alone is within the write ports.
+sealed at the end of a good flit or flushed in a cycle without heads between flits, in either case only when
+the write skid is empty, so that every flit can commit what it carried without waiting. A seal also waits until
+the reader has taken every entry of the channel. Otherwise the entry stays and goes on filling in the next
+flit. Flushes therefore use only write cycles that full entries leave free, and the write rate of full entries
+alone is within the write ports.
 
 Clocks and modes
 ----------------
@@ -389,10 +408,12 @@ The stages add to 5 sw_clk and 9 dev_clk cycles, 13.44 ns when the synchronizer 
 The CRC verdict goes from the compare in ``host_rx`` straight into the unpacker's verdict register, which
 also takes the flit's last slots. At the end of a good flit each header channel seals the entry that its last
 heads leave open and pushes it with them, so a head in the last general slot is written as soon as one in
-the first. A partial entry that cannot be sealed (the skids hold entries, or the last heads complete an
-entry) waits for the flush between flits. The Gray pointer steps with the staging register, one writer cycle
-(1 ns at most) ahead of the macro write. The reader reads the entry no earlier than two of its own cycles
-after the pointer moves (1.78 ns at least), so the row is always written first.
+the first. A partial entry that cannot be sealed (the skids hold entries, the last heads complete an entry,
+or the reader has yet to take an entry of the channel) waits for the flush between flits. Under load a sealed
+entry would be read no sooner and would spend a packer slot on a few heads, and at rest the reader has taken
+every entry. The Gray pointer steps with the staging register, one writer cycle (1 ns at most) ahead of the
+macro write. The reader reads the entry no earlier than two of its own cycles after the pointer moves
+(1.78 ns at least), so the row is always written first.
 
 On the east link a control or empty flit starts only while no slot is on its way, and it ends before the
 flit register loads, so at rest the first flit never waits for one.

@@ -30,7 +30,9 @@ f7b2869 and later (the bench, mutants, coverage, internal checks and the other r
 commits). That RTL mends the snoop order release (requests are let go by the order of the responses chosen,
 never by an idle count), the loss of a peer's first flit after a link domain's reset, a reset held by the
 other link's drop, credits held back by the block's own control flits, and the W2E latency, each with a
-bench case that fails on the earlier RTL. Run 53 has taken it through placement, the tree and the global
+bench case that fails on the earlier RTL. Commit 228085a then restores the west rate of header traffic alone,
+which the latency mend had lowered, with a bench case of its own (the workload run's header rate). No layout
+run has placed that RTL yet. Run 53 has taken the RTL of f7b2869 through placement, the tree and the global
 route with repair in every mode (`runs/25_mended_rtl.rst`, `runs/26_routed_mended_rtl.rst`): -60.0 ps on
 sw_clk and -51.6 ps on dev_clk at SS after repair, hold met at SS and FF in every mode in the stage's own
 session, no overflow. Its detailed route was still converging when this was written (55,480 violations after 8 iterations, 3.4 hours at 14 threads).
@@ -43,12 +45,12 @@ earlier runs where the table names them.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| bench | every run passes | 12 of 12 runs, 18 of 18 items | `make test`, commit f7b2869 and later | met |
-| west and east throughput | 8.0 sw_clk and 2.0 dev_clk cycles per flit | 8.000 and 2.000 on the bench's seed; 24 of workload seeds 1 to 500 miss one of them (8.083 to 8.250, 2.025), 20 with the RTL of 91455ac on the same bench | workload run, `make seed-sweep`, commit 90cc5de | met on the bench's seed, open over seeds |
-| W2E latency | 15.33 ns | 13.549 ns worst over 600 trials at random phase (a head in slot 14, in slot 1, M2S RwD and H2D data first) | workload run, commits 7066564 and ce01fe7 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commit f7b2869 | met |
-| coverage | 90% of lines and branches | 99.2% and 97.8% | `make coverage`, commit f7b2869 | met |
-| internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commits f7b2869 and e67a870 | met |
+| bench | every run passes | 12 of 12 runs, 18 of 18 items | `make test`, commit 228085a | met |
+| west and east throughput | 8.0 sw_clk and 2.0 dev_clk cycles per flit | with mixed traffic 8.000 and 2.000 on the bench's seed, and 4 of workload seeds 1 to 500 miss the west rate (8.083 to 8.167), against 13 on the RTL of f160fa1 (12 west, 1 east at 2.025) and 24 at commit 90cc5de. With header traffic alone 8.000 on the west on every seed (406 seeds above 8.0, up to 9.188, on the RTL of f160fa1 with the same bench), and on the east 2.033 on the bench's seed and 339 seeds above 2.0, up to 2.131 (421 before) | workload run, `make seed-sweep`, commit 228085a | west met, east open with header traffic alone |
+| W2E latency | 15.33 ns | 13.549 ns worst over 600 trials at random phase on the bench's seed (a head in slot 14, in slot 1, M2S RwD and H2D data first), 13.556 ns over workload seeds 1 to 500 | workload run, `make seed-sweep`, commit 228085a | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commit 228085a | met |
+| coverage | 90% of lines and branches | 99.2% and 97.8% | `make coverage`, commit 228085a | met |
+| internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commit 228085a | met |
 | synchronizer sources | each apb_clk synchronizer bit from a link domain comes from one flop | 26 of 26 bits; the OR form fails on its eight in-reset bits | `make sync-source`, commit f7b2869 | met |
 | controller simulation | two full-width pulses per request, no runt, on each controller and the register gate | 200 of 200 on all three, on the RTL and the synthesized netlist; four broken copies caught | `make occ-sim`, `make occ-sim-negative`, commit 743cf49 | met before layout |
 | outline | 86,000 to 86,300 um2, aspect 1.49 to 1.51 | 359.640 x 239.760 um, 86,227 um2, 1.50 | floorplan report, runs 48 to 50 | met |
@@ -89,7 +91,10 @@ earlier runs where the table names them.
   E2W queue before skew and is judged by no timing check (`queue_write_margin`).
 - The register gate's last capture pulse can end at 30 ns, the end of the 3-cycle scan_en hold, when scan_en
   changes at an unfavourable phase.
-- The E2W credit loop proofs end UNKNOWN (`make formal`), and 24 workload seeds miss a throughput limit.
+- The E2W credit loop proofs end UNKNOWN (`make formal`). Four workload seeds of 500 miss the west rate with
+  mixed traffic. With header traffic alone the east rate misses 2.0 on 339 seeds, because a read of header 0
+  entries whose requests wait on their tags is dropped and read again, which empties the W2E packer's window
+  for about three cycles. The bench prints that figure and does not hold it to 2.0.
 - The interface does not claim that lines may come before their heads: after a drain the unpacker's count of
   heads waiting for lines cannot go below zero, so a line sent ahead of its head then pairs wrongly. It gives
   no clock tolerance: at 5% below its rated frequency sw_clk gives a W2E latency above 15.33 ns on the bench
