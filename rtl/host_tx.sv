@@ -90,12 +90,18 @@ module host_tx
   end
 
   // close a flit when it is full or the stream has nothing this cycle, so a
-  // lone message never waits for the rest of a flit
+  // lone message never waits for the rest of a flit. It also closes as the
+  // flit ahead issues its last beat, so the link never idles while slots
+  // wait, but not while a slot that can open or carry a line is offered,
+  // because the quarters of an open line must run to the end of the flit.
+  // The packer sends the quarters right behind their head, so no line is
+  // open in the gather while no such slot is offered.
   logic send_full;
   logic send_done;
   logic send_free;
   logic gather_some;
   logic gather_full;
+  logic line_offered;
   logic close;
   logic [SLOTS-1:0][127:0] send_data;
   logic [SLOTS-1:0][3:0] send_format;
@@ -103,7 +109,9 @@ module host_tx
   assign send_free = !send_full | send_done;
   assign gather_some = !at[0] | take_one;
   assign gather_full = at[SLOTS] | (at[SLOTS-1] & take_one) | (at[SLOTS-2] & take_two);
-  assign close = active & send_free & gather_some & (gather_full | !tx_slot_valid[0]);
+  assign line_offered = tx_slot_valid[0] & LINE_FORMATS[tx_slot_format[0]]
+                      | tx_slot_valid[1] & LINE_FORMATS[tx_slot_format[1]];
+  assign close = active & send_free & gather_some & (gather_full | !tx_slot_valid[0] | send_done & !line_offered);
 
   always_ff @(posedge clk) begin
     if (rst) begin
