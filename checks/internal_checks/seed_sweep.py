@@ -18,6 +18,8 @@ if not os.access(bench, os.X_OK):
     sys.exit(f"seed sweep: {bench} is not a built bench")
 os.makedirs(out, exist_ok=True)
 figure = re.compile(r"^FIGURE (\S+) (\S+)$")
+# figures that the bench prints without a limit of its own
+limits = {"header_east_tx_cycles_per_flit": 2.0}
 failure = re.compile(r"^\s*[\d.]+ ns FAIL (.*)$")
 
 
@@ -46,6 +48,11 @@ def run(seed):
         return seed, first_failure or verdict, figures
     if status != 0:
         return seed, f"BENCH PASS but exit status {status}", figures
+    for name, limit in limits.items():
+        if name not in figures:
+            return seed, f"no FIGURE {name}", figures
+        if figures[name] > limit:
+            return seed, f"{name} {figures[name]:.3f} above {limit}", figures
     return seed, None, figures
 
 
