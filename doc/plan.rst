@@ -607,7 +607,9 @@ budget for growth in repair is 25%, about 68%. Placement density is measured by 
 grows the cells by more than the budget, the boundary between the halves may move to balance them.
 ``PACK_HEADS`` can come down from 6 only at a cost in flit rate. The table gives the workload run over seeds 1
 to 500, as ``make seed-sweep`` runs it, on copies of the RTL with ``PACK_HEADS`` changed. Every setting gives
-8.000 and 2.000 on the bench's own seed.
+8.000 and 2.000 on the bench's own seed. With header traffic alone, a setting of 4 gives 8.000 sw_clk cycles
+a west flit and up to 2.159 dev_clk cycles an east flit (mean 2.056) over seeds 1 to 48, on the RTL of commit
+1988727.
 
 .. list-table::
    :header-rows: 1
