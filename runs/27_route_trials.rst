@@ -64,6 +64,20 @@ repair. Against run 53, whose global route kept back a tenth of M2 and M3 and wa
    0           209,499      113,013         28.1
    1           110,459       35,186         26.5
    2           107,311       34,672         19.3
+   3            69,092        8,611         11.3
+   4            62,235        5,036          4.9
+   5            59,105        3,661          3.5
+   6            56,896        2,864          3.3
+   7            55,480        2,453          3.2
+   8                 -        1,910          3.7
+   9                 -        1,652          4.5
+   10                -        1,117          5.6
+   11                -          858          7.7
+   12                -          753         12.2
+   13                -          662         14.4
+
+The trial ran at eight threads beside other work (run 54's placement and global route, the bench checks), so
+its times are not comparable with run 53's, which ran alone at 14 threads.
 
 Iteration 0 leaves 9,520 shorts on M2 where run 53 left 28,042, and 2,104 on M3 where it left 10,247.
 After iteration 1:
@@ -84,6 +98,12 @@ fullest bins lie north of the queue row at x 110 to 130 um and y 80 to 100 um (4
 smaller clusters at x 235 um, y 165 um and at x 310 um, y 95 um. Their cells fill only 51 to 54% of the area,
 but a third of them are OA222x2 muxes (seven pins on twelve sites) of the E2W packer rows, the E2W unpacker's
 header 2 channel and the W2E window, with OA22x2 and OA211x2 next.
+
+The trial was still running after iteration 13 when this record was written. Its later iterations clear 10
+to 20% each. After iteration 13 every one of the 662 markers lies in the fullest 1% of the bins
+(``runs/markers_trial_mid_13.png``), in the same two clusters: the E2W unpacker's header 2 channel at x 230
+to 250 um, y 160 to 170 um, and the E2W packer rows at x 115 to 130 um, y 80 to 90 um. End-of-line keep-outs
+(338) and shorts (158) make up most of them.
 
 Changes
 -------

@@ -647,3 +647,16 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
      - 234,193 after the tree
      - not read
      - 25_mended_rtl, 26_routed_mended_rtl
+   * - 54
+     - ced75a2 (the line unpacker's mend), flow of d62554e (padded muxes, a third of M2 and M3 kept back),
+       placed on wirelength
+     - global route repair, running when recorded
+     - -51.4 / -420 placed; -40.7 after the tree; -148.2 on the first route
+     - -13.4 / -22 placed; -38.3 after the tree; -395.2 on the first route
+     - 4,037.6 (first route)
+     - -65.1 ps at FF in every mode on the first route (833 to 875 endpoints)
+     - none on the first route (38.37%)
+     - not run
+     - 222,915 after repair and detailed placement
+     - not read
+     - 28_padded_route
