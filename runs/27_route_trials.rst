@@ -99,8 +99,8 @@ smaller clusters at x 235 um, y 165 um and at x 310 um, y 95 um. Their cells fil
 but a third of them are OA222x2 muxes (seven pins on twelve sites) of the E2W packer rows, the E2W unpacker's
 header 2 channel and the W2E window, with OA22x2 and OA211x2 next.
 
-The trial was still running after iteration 13 when this record was written. Its later iterations clear 10
-to 20% each. After iteration 13 every one of the 662 markers lies in the fullest 1% of the bins
+The trial was stopped during iteration 14 to free memory for the checks of the merged RTL. Its later
+iterations cleared 10 to 20% each. After iteration 13 every one of the 662 markers lies in the fullest 1% of the bins
 (``runs/markers_trial_mid_13.png``), in the same two clusters: the E2W unpacker's header 2 channel at x 230
 to 250 um, y 160 to 170 um, and the E2W packer rows at x 115 to 130 um, y 80 to 90 um. End-of-line keep-outs
 (338) and shorts (158) make up most of them.
@@ -116,4 +116,4 @@ Not run or not checked
 ----------------------
 
 The mid trial's route was not repaired, so its timing after repair is not known. The paths that its detours
-lengthen were not read. The padding has not been routed yet.
+lengthen were not read, and the route did not run to its end. The padding has not been routed yet.

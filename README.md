@@ -77,7 +77,7 @@ them.
 | SLVT share | at most 28% of cells | 11.3% (run 53), 9.8% (run 51) | the same | met |
 | static IR drop | 3% per rail | 0.84% (VDD) and 0.55% (VSS) on the grid alone, at an assumed 54 mW | `runs/21_grid_vias.rst` | estimate, not on a placed design |
 | hold, SS and FF, every mode | slack >= 0 | run 53: 0.0 ps at FF in every mode after repair in the global route stage's own session; its SPEF read back gives -12.3 / -13.7 ps at FF, but that SPEF loses the wire of 1,250 clock nets named like their buffers, and with them renamed the worst path meets by 4.4 ps and the worst link-clock hold is -1.4 ps at a macro data pin; run 52: -0.7 ps read back, with the same fault; not yet on extracted parasitics | runs 52 and 53 (`runs/26_routed_mended_rtl.rst`) | open |
-| detailed routing | no violation | route trial on run 53's tree with the present layer adjustments, without repair: 113,013, 35,186, 34,672, 8,611, 5,036, 3,661, 2,864, 2,453, 1,910, 1,652, 1,117, 858, 753, 662 after iterations 0 to 13, still running when recorded; run 53: 209,499 after iteration 0 and 55,480 after iteration 7, not converged; run 49: 195,653 and 103,070 after iterations 0 and 1 | route trial mid (`runs/27_route_trials.rst`), runs 49 and 53 | open |
+| detailed routing | no violation | route trial on run 53's tree with the present layer adjustments, without repair: 113,013, 35,186, 34,672, 8,611, 5,036, 3,661, 2,864, 2,453, 1,910, 1,652, 1,117, 858, 753, 662 after iterations 0 to 13, then stopped to free memory; run 53: 209,499 after iteration 0 and 55,480 after iteration 7, not converged; run 49: 195,653 and 103,070 after iterations 0 and 1 | route trial mid (`runs/27_route_trials.rst`), runs 49 and 53 | open |
 | sign-off command, every mode | SIGNOFF PASS | not seen; no whole run has finished (`signoff/pending`) | runs 20 and 23 | open |
 | scan shift, four-state reset | every chain shifts; no control output unknown | passed on run 23's final netlist; not yet on the present RTL | runs 23, `make scan-sim`, `make reset-xsim` | open on the present RTL |
 
