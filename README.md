@@ -37,7 +37,7 @@ fails on the earlier RTL. No layout run has placed the RTL of 1988727 yet.
 
 The global route now keeps back a third of M2 and M3 and a fifth of M4 (commit 921817e). On run 53's tree, a
 detailed route from such a global route fell from 113,013 violations after its first iteration to 662 after
-its fourteenth, where run 53's own route stood at 55,480 after its eighth (`runs/27_route_trials.rst`). That
+its fourteenth, when it was stopped, where run 53's own route stood at 55,480 after its eighth (`runs/27_route_trials.rst`). That
 trial was not repaired, and its first route lost 82 ps of setup on sw_clk and 167 ps on dev_clk to detours.
 Its remaining markers cluster where OA222x2 muxes crowd, so placement now pads those cells by a site on each
 side (commit d62554e). Run 54 (RTL of ced75a2, flow of d62554e) takes both through the flow (`runs/28_padded_route.rst`). Placed, it
