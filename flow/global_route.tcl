@@ -58,6 +58,18 @@ estimate_parasitics -global_routing
 set route_slacks [scene_slacks]
 set route_hold [scene_hold]
 
+# The worst setup paths of each clock in functional mode at SS, with each net's load, so that a detour shows as
+# a load far above its fanout's.
+proc worst_paths {stage} {
+    sta::set_cmd_scene [sta::find_scene func_SS]
+    foreach clock [dict get $::flow_clocks func] {
+        report_checks -path_delay max -path_group $clock -scenes func_SS -group_path_count 5 \
+            -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 \
+            > $::reports/8_grt_paths_${stage}_$clock.txt
+    }
+}
+worst_paths first
+
 # The first route's figures are written before repair, which takes hours, so that a floorplan can be judged
 # from them alone.
 set first_report [open $reports/8_grt_first.txt w]
@@ -207,4 +219,5 @@ puts $report [join $hold_slacks \n]
 puts $report [join $hold_verdict \n]
 close $report
 
+worst_paths repaired
 write_db $build_dir/8_grt.odb

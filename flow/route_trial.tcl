@@ -40,5 +40,13 @@ puts $report ""
 puts $report [join [scene_slacks] \n]
 close $report
 
+# The worst setup paths of each link clock in functional mode at SS, with each net's load and each pin's slew,
+# so that a detour shows as a load far above its fanout's.
+sta::set_cmd_scene [sta::find_scene func_SS]
+foreach clock [dict get $flow_clocks func] {
+    report_checks -path_delay max -path_group $clock -scenes func_SS -group_path_count 5 -endpoint_path_count 1 \
+        -fields {slew capacitance fanout} -digits 1 > $trial_dir/paths_$clock.txt
+}
+
 # The trial's database can be given to flow/detail_route.tcl as 8_grt.odb of a scratch build folder.
 write_db $trial_dir/8_grt.odb
