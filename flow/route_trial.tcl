@@ -1,11 +1,13 @@
-# A first global route of the tree database with other layer adjustments, outside the flow's stages, to judge
-# them before a whole route stage runs. TRIAL names the folder under the build, and TRIAL_ADJUSTMENTS gives
-# layer and share pairs as flow/global_route.tcl does.
+# A first global route of the tree database with other layer adjustments or router options, outside the flow's
+# stages, to judge them before a whole route stage runs. TRIAL names the folder under the build,
+# TRIAL_ADJUSTMENTS gives layer and share pairs as flow/global_route.tcl does, and TRIAL_OPTIONS any further
+# options of global_route.
 source flow/settings.tcl
 set trial_threads [expr {[info exists ::env(TRIAL_THREADS)] ? $::env(TRIAL_THREADS) : 4}]
 set_thread_count $trial_threads
 set trial $::env(TRIAL)
 set layer_adjustments $::env(TRIAL_ADJUSTMENTS)
+set route_options [expr {[info exists ::env(TRIAL_OPTIONS)] ? $::env(TRIAL_OPTIONS) : ""}]
 set trial_dir $build_dir/trials/$trial
 file mkdir $trial_dir
 
@@ -22,14 +24,14 @@ dict for {layer adjustment} $layer_adjustments {
 
 set start [clock seconds]
 tee -variable first_route [list global_route -allow_congestion -verbose -congestion_iterations 40 \
-    -congestion_report_file $trial_dir/congestion.rpt]
+    -congestion_report_file $trial_dir/congestion.rpt {*}$route_options]
 set route_minutes [expr {([clock seconds] - $start) / 60.0}]
 grt::write_segments $trial_dir/segments
 estimate_parasitics -global_routing
 
 set report [open $trial_dir/first_route.txt w]
-puts $report "first global route of 7_cts.odb, layer adjustments $layer_adjustments, $trial_threads threads,\
-    [format %.1f $route_minutes] min"
+puts $report "first global route of 7_cts.odb, layer adjustments $layer_adjustments, options {$route_options},\
+    $trial_threads threads, [format %.1f $route_minutes] min"
 foreach line [split $first_route \n] {
     if {[regexp {^(Layer|-{5}|M\d|Total)} [string trim $line]] ||
         [regexp {(Total wirelength|Total number of vias|overflow)} $line]} {

@@ -45,10 +45,15 @@ First global route
    hold func     FF       -65.1 ps, 833 endpoints below 0
 
 The first route has no overflow, but setup on dev_clk is 271 ps worse than run 53's first route, more than
-the 167 ps that the same adjustments cost in the route trial without the padding. The worst paths of the
-first route were not read: the stage reports slack by scene only, and a later session with the stage's
-guides read back (``read_guides``) cannot estimate parasitics from them. Repair on the route was still
-running when this record was written.
+the 167 ps that the same adjustments cost in the route trial without the padding. The stage reported slack
+by scene only, and a session with the stage's guides read back (``read_guides``) cannot estimate parasitics
+from them, so the worst paths were read from a route trial of the same tree with the same adjustments
+(``flow/route_trial.tcl``, trial paths54, 41.6 minutes at four threads), whose first route gives the same
+slack in every scene. Its worst dev_clk paths run from ``u_dev_handshake.in_reset`` and ``ptr_clear`` to the
+E2W unpacker's ``balance[6].committed`` and the W2E packer's ``dat_rptr``, through fanout buffers whose
+routed loads give slews up to 462 ps, which is repair_design's work. The worst sw_clk paths run from the E2W
+packer's ``sel_row[13]`` to ``u_host_tx.send_data``, launched 86 ps after their capture clock. The repair was
+stopped with the working session, so run 54 has no repaired route.
 
 Not run or not checked
 ----------------------

@@ -650,7 +650,7 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
    * - 54
      - ced75a2 (the line unpacker's mend), flow of d62554e (padded muxes, a third of M2 and M3 kept back),
        placed on wirelength
-     - global route repair, running when recorded
+     - first global route; its repair was stopped with the working session
      - -51.4 / -420 placed; -40.7 after the tree; -148.2 on the first route
      - -13.4 / -22 placed; -38.3 after the tree; -395.2 on the first route
      - 4,037.6 (first route)

@@ -1,0 +1,69 @@
+Run 55: the merged RTL through the padded flow
+==============================================
+
+Run 55 takes the RTL of commit 1988727 (the line unpacker's mend and the header rate mend) through the flow
+of commit 6d0e6d1: wirelength placement, padded OA222x2, OA22x2 and OA211x2, the global route's layer
+adjustments of commit 921817e, and worst-path reports after the first route and after repair. The netlist is
+the synthesis that ``make`` had built for the same RTL in another build folder, copied with its content
+stamp. Stage times at eight threads (six for placement): floorplan and grid 165 s, global placement 245 s,
+repair and detailed placement 2,860 s, tree 640 s, shift hold 240 s, mode constraints 243 s, global route
+and repair 5,592 s (93 minutes, 11.2 GB at most).
+
+Placement and tree
+------------------
+
+.. code-block:: text
+
+   6_dpl func, SS with 5% OCV, placement parasitics
+   clock          WNS (ps)     TNS (ps)    failing
+   dev_clk           -22.5       -104.1          9
+   sw_clk            -28.9       -210.2          8
+   unit                   WNS (ps)    failing
+   u_e2w_queue               -28.9          8
+   u_w2e_pack                -22.5          4
+
+   7_cts func before the shift hold pass (8,848 hold buffers, 1,471 more in the shift pass)
+   dev_clk    slow          -49.3         24.1
+   sw_clk     slow          -53.0         20.0
+
+Placed, both link clocks meet their targets (-44 ps on sw_clk, -50 ps on dev_clk), for the first time since
+the spine. The design holds 224,740 cells after detailed placement, 53% of the core by the placer's count.
+
+Global route
+------------
+
+The first route has no overflow (38.31%, M2 55.13%, M3 51.67% of the adjusted tracks). Repair moved setup from
+-148.1 to -114.3 ps on sw_clk and from -343.8 to -138.3 ps on dev_clk at SS, and two hold rounds (998 and 14
+buffers) met hold in every mode at SS and FF in the stage's own session. Check_antennas finds no violation.
+
+.. code-block:: text
+
+   mode     corner clock        setup (ps)    hold (ps)
+   first route
+   func     SS     dev_clk          -343.8       -104.8
+   func     SS     sw_clk           -148.1         10.7
+   func     FF     dev_clk           116.5       -153.2
+   after repair_design (809 buffers in 433 nets, 126 resized)
+   func     SS     dev_clk          -293.4       -107.6
+   after the setup repair (549 resized, 5 buffers)
+   func     SS     dev_clk          -131.8       -107.6
+   func     SS     sw_clk           -114.3         10.7
+   after two hold rounds
+   func     SS     dev_clk          -138.3         20.3
+   func     SS     sw_clk           -114.3         18.6
+   hold met in every mode at SS and FF
+
+The setup repair works on the worst endpoint only and leaves 4,090 endpoints below 0 ps (-170.8 ns of endpoint
+TNS). The worst paths after repair (``reports/8_grt_paths_repaired_*.txt``) have three kinds:
+
+- ``host_tx_ready`` to ``u_host_tx.skid_tail`` and ``tx_data`` (-114.3 ps). The input budget counts from the
+  mean register arrival (367.8 ps), and these registers are clocked at 258.3 ps, so the tree's spread costs the
+  path 110 ps.
+- ``u_dev_handshake.drain``, ``in_reset`` and ``ptr_clear`` to registers across the east half (-131.8 ps),
+  through six to ten repeaters, launched at 392.5 ps and captured at 299.9 ps.
+- A synchronizer's second stage (``u_w2e_queue`` write pointer) driving 36.9 fF from an SDFHx1 with a 321 ps
+  slew into the header bank's read address (-138.3 ps).
+
+The first route reads 73 ps (sw_clk) and 222 ps (dev_clk) worse than run 53's (-75.4 and -122.0 ps), where M2
+and M3 kept only a tenth back. Before repair, run 54's worst dev_clk paths (-395.2 ps) were the link
+reset's fanout nets at slews up to 462 ps, which repair_design sizes.
