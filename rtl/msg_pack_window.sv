@@ -71,10 +71,10 @@ module msg_pack_window
   // head that fell 128 or more behind reads the same way, and it is let go
   // by the order of the responses sent instead (see below).
   //
-  // The compare is made against a copy of the sent count a cycle old, which
-  // only holds a request back longer. The copy is kept as flags against each
-  // value of the tag's high and low parts, so an arriving tag needs only a
-  // lookup and no subtraction.
+  // The compare is made against the responses chosen up to two cycles back,
+  // which can only hold a request back longer. That count is kept as flags
+  // against each value of the tag's high and low parts, so an arriving tag
+  // needs only a lookup and no subtraction.
   logic seen_top;
   logic [7:0] seen_high_below;
   logic [7:0] seen_high_equal;
@@ -612,6 +612,10 @@ module msg_pack_window
     end
   end
 
+  logic [7:0] sent_next;
+
+  assign sent_next = sent_rsp + {4'd0, sent_last[1]};
+
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
       sent_rsp <= 8'd0;
@@ -620,14 +624,14 @@ module msg_pack_window
       seen_high_equal <= 8'h01;
       seen_low_below <= 16'hfffe;
     end else begin
-      sent_rsp <= sent_rsp + {4'd0, sent_last[1]};
-      seen_top <= sent_rsp[7];
+      sent_rsp <= sent_next;
+      seen_top <= sent_next[7];
       for (int v = 0; v < 8; v++) begin
-        seen_high_below[v] <= sent_rsp[6:4] < 3'(v);
-        seen_high_equal[v] <= sent_rsp[6:4] == 3'(v);
+        seen_high_below[v] <= sent_next[6:4] < 3'(v);
+        seen_high_equal[v] <= sent_next[6:4] == 3'(v);
       end
       for (int v = 0; v < 16; v++) begin
-        seen_low_below[v] <= sent_rsp[3:0] < 4'(v);
+        seen_low_below[v] <= sent_next[3:0] < 4'(v);
       end
     end
   end
@@ -734,14 +738,35 @@ module msg_pack_window
     end
   end
 
-  // The turn stays on a channel whose entry found the window full, so that
-  // channel is read again first. Any other outcome moves the turn on, because
-  // a request held back by its tag must not stop the responses it waits for.
+  // The turn moves on with every read issued, so the reads in flight belong
+  // to different channels whenever several are eligible, and a request
+  // dropped for its tag costs one read instead of three. An entry that found
+  // the window full puts the turn back on its channel and holds it there
+  // through the rewind, so that channel is read again first.
+  logic refused;
+  logic refused_last;
+  logic [2:0] turn_after;
+
+  assign refused = arrive_valid & fits_a & !accept_a;
+
+  always_comb begin
+    turn_after = 3'd0;
+    for (int c = 0; c < 5; c++) begin
+      turn_after = turn_after | (chosen[c] ? 3'((c + 1) % 5) : 3'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | ptr_clear) begin
       read_turn <= 3'd0;
-    end else if (arrive_valid && (accept_a || !fits_a)) begin
-      read_turn <= arrive_channel == 3'd4 ? 3'd0 : arrive_channel + 3'd1;
+      refused_last <= 1'b0;
+    end else begin
+      refused_last <= refused;
+      if (refused) begin
+        read_turn <= arrive_channel;
+      end else if (pick_valid && budget[0] && !refused_last) begin
+        read_turn <= turn_after;
+      end
     end
   end
 
