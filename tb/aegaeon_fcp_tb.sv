@@ -639,6 +639,7 @@ module aegaeon_fcp_tb;
     require("formats_east");
     require("header_rate_measured");
     require("header_west_rate");
+    require("header_east_rate");
     bring_up();
 
     measure_latency(latency);
@@ -686,14 +687,13 @@ module aegaeon_fcp_tb;
       check("formats_east", device.formats_sent[code] > 0, $sformatf("east peer never sent %s", format_name(4'(code))));
     end
 
-    // The east figure is reported and not held to 2.0. On most seeds a read of header 0 entries whose
-    // requests wait on their tags is dropped and read again, which leaves the W2E packer's window empty for
-    // about three cycles, and an acknowledge control flit then takes the idle flit boundary.
     measure_header_rate(header_west_rate, header_east_rate);
     $display("FIGURE header_west_tx_cycles_per_flit %0.3f", header_west_rate);
     $display("FIGURE header_east_tx_cycles_per_flit %0.3f", header_east_rate);
     check("header_west_rate", header_west_rate <= 8.0,
           $sformatf("%0.3f sw_clk cycles per west flit of heads alone", header_west_rate));
+    check("header_east_rate", header_east_rate <= 2.0,
+          $sformatf("%0.3f dev_clk cycles per east flit of heads alone", header_east_rate));
     quiet_traffic();
     settle(8000.0, "settle_traffic");
     check_counters(0, 0);

@@ -18,7 +18,7 @@ if not os.access(bench, os.X_OK):
     sys.exit(f"seed sweep: {bench} is not a built bench")
 os.makedirs(out, exist_ok=True)
 figure = re.compile(r"^FIGURE (\S+) (\S+)$")
-# figures that the bench prints without a limit of its own
+# figures held here as well as in the bench, so that a run that stops printing one is a miss
 limits = {"header_east_tx_cycles_per_flit": 2.0}
 failure = re.compile(r"^\s*[\d.]+ ns FAIL (.*)$")
 
