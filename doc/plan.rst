@@ -168,9 +168,7 @@ The workload run also measures the rate with heads of headers 0, 1 and 3 alone a
 and every credit field of both peers at 255. Ready is held low for 1.5 us on one link at a time, four times
 on each, and the rate is taken while the backlog drains. An interval counts only while a head that was sent
 to the block 40 ns or more before the later flit could start is still owed, because once the backlog is out
-the flits wait on the peer's credits. The west figure is held to 8.0. The east figure is reported only, since a
-read of header 0 entries whose requests wait on their tags is dropped and read again, which can leave the W2E
-packer's window empty for about three cycles and misses 2.0 on most seeds.
+the flits wait on the peer's credits. The west figure is held to 8.0 and the east figure to 2.0.
 
 Heads are gathered by channel into entries. A full entry is queued for writing at once. A partial entry is
 sealed at the end of a good flit or flushed in a cycle without heads between flits, in either case only when
@@ -336,9 +334,10 @@ follows the gather through commits and roll backs. Heads that arrive while the u
 acknowledged never enter the gather and are not counted, and a pointer clear zeroes the count in the
 unpacker and in the packer, so after a reset of either domain the count equals the header 1 heads that reach
 the queue. The packer counts the header 1 heads it chooses for slots and takes a header 0 head in once that
-count has reached the head's tag. At most the 24 credited heads and the heads held in the window can be
-ahead of a request, so a tag less than 128 ahead of the packer's count is read as ahead and any other value
-as passed.
+count has reached the head's tag. The count compared is that of the heads chosen up to two cycles before the
+entry arrives, which can only hold a request back. At most the 24 credited heads and the heads held in the
+window can be ahead of a request, so a tag less than 128 ahead of the packer's count is read as ahead and any
+other value as passed.
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +363,13 @@ entry chosen less the header 0 heads taken in since, held at zero from below, an
 while this lead exceeds the head's place among those not yet taken in. The lead is at most the credited
 requests, so it cannot wrap, and no count of cycles is involved. The internal checks judge every header 0
 head taken in, by its tag or by the order, against full-width counts.
+
+The packer learns a request's tag only when its entry arrives from the bank, two cycles after the read. An
+entry whose request reads as ahead is dropped, its channel is rewound to the first entry not taken in, and the
+reads of that channel still in flight are discarded. The read turn therefore moves past the channel read with
+every read issued, so a dropped request costs a single read while the other channels go on filling the
+window. An entry refused for want of room takes the turn back and keeps it through its rewind, so its channel
+is read again first.
 
 Latency
 -------
@@ -606,10 +612,9 @@ cells by about 14% (about 29,600 um2 after synthesis to 33,588 um2 in run 47, wh
 budget for growth in repair is 25%, about 68%. Placement density is measured by region after repair and after the tree. If repair
 grows the cells by more than the budget, the boundary between the halves may move to balance them.
 ``PACK_HEADS`` can come down from 6 only at a cost in flit rate. The table gives the workload run over seeds 1
-to 500, as ``make seed-sweep`` runs it, on copies of the RTL with ``PACK_HEADS`` changed. Every setting gives
-8.000 and 2.000 on the bench's own seed. With header traffic alone, a setting of 4 gives 8.000 sw_clk cycles
-a west flit and up to 2.159 dev_clk cycles an east flit (mean 2.056) over seeds 1 to 48, on the RTL of commit
-1988727.
+to 500, as ``make seed-sweep`` runs it, on copies of the RTL of commit de9c9cd with ``PACK_HEADS`` changed.
+Every setting gives 8.000 and 2.000 on the bench's own seed, and header traffic alone runs the west at 8.000
+on every seed. A seed misses when either traffic takes more than 8.0 or 2.0 cycles a flit.
 
 .. list-table::
    :header-rows: 1
@@ -617,19 +622,26 @@ a west flit and up to 2.159 dev_clk cycles an east flit (mean 2.056) over seeds 
    * - ``PACK_HEADS``
      - sw_clk cycles a west flit, worst (mean)
      - dev_clk cycles an east flit, worst (mean)
-     - seeds that miss 8.0 or 2.0
+     - dev_clk cycles an east flit of heads alone, worst (mean)
+     - seeds that miss
    * - 4
-     - 8.667 (8.105)
-     - 2.125 (2.007)
-     - 328
+     - 8.250 (8.014)
+     - 2.025 (2.000)
+     - 2.109 (2.016)
+     - 231
    * - 5
-     - 8.417 (8.033)
-     - 2.100 (2.001)
-     - 113
+     - 8.083 (8.001)
+     - 2.000 (2.000)
+     - 2.066 (2.000)
+     - 6
    * - 6
-     - 8.250 (8.003)
-     - 2.050 (2.000)
-     - 14
+     - 8.000 (8.000)
+     - 2.000 (2.000)
+     - 2.000 (2.000)
+     - 0
+
+At a setting of 4 the read budget often allows a single entry a read while two reads are in flight, so a
+request dropped as a backlog ends can leave the window empty for two or three cycles.
 
 Power grid
 ----------
