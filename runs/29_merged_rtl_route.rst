@@ -67,3 +67,36 @@ TNS). The worst paths after repair (``reports/8_grt_paths_repaired_*.txt``) have
 The first route reads 73 ps (sw_clk) and 222 ps (dev_clk) worse than run 53's (-75.4 and -122.0 ps), where M2
 and M3 kept only a tenth back. Before repair, run 54's worst dev_clk paths (-395.2 ps) were the link
 reset's fanout nets at slews up to 462 ps, which repair_design sizes.
+
+Tree
+----
+
+The own clock check on the tree database (placement estimate, one session a mode and corner) fails as in
+runs 51 and 53:
+
+.. code-block:: text
+
+   domain    mode     corner clock      sinks  min (ps)  max (ps) skew (ps)
+   sw        func     SS     sw_clk     20309     294.4     415.7     121.3
+   dev       func     SS     dev_clk    17057     308.1     425.8     117.7
+   sw        shift    SS     scan_clk   20309     377.0     498.3     121.3
+   dev       capture  SS     dev_clk    17057     337.2     455.0     117.8
+   sw        func     FF     sw_clk     20309     203.4     319.6     116.2
+   register  shift    SS     scan_clk     245     272.9     279.5       6.6
+   SLVT cells 23837 of 236357, 10.1%
+
+The latest sinks are the W2E queue's header staging registers, ``host_tx``'s read data and the E2W queue's
+data macro clock pins.
+
+Detailed route
+--------------
+
+The stage runs at 14 threads from the repaired global route, with 33.4 GB at most in its first iteration.
+
+.. code-block:: text
+
+   iteration        0         1         2         3
+   run 55     119,505    42,333    41,381    11,651
+   trial mid  113,013    35,186    34,672     8,611
+
+Iteration 0 took 27 minutes and iteration 1 took 20.

@@ -26,14 +26,24 @@ blockages (the keep-out and the pin channels) hatched.
 ## Status
 
 The block is not signed off: no `make signoff` has reached a verdict. The RTL and its checks pass on commit
-1988727 and later (the bench, mutants, coverage, internal checks and the other rows below name their
+2fcf2c3 and later (the bench, mutants, coverage, internal checks and the other rows below name their
 commits). The RTL of commit f7b2869 mends the snoop order release (requests are let go by the order of the
 responses chosen, never by an idle count), the loss of a peer's first flit after a link domain's reset, a
 reset held by the other link's drop, credits held back by the block's own control flits, and the W2E latency.
 Commit ced75a2 mends the line unpacker's roll back after a drain (the rest of a line whose head was dropped
 is dropped too when its flit stays open across the drain and then fails), and commit 228085a restores the
-west rate of header traffic alone, which the latency mend had lowered. Each mend has a bench case that
-fails on the earlier RTL. No layout run has placed the RTL of 1988727 yet.
+west rate of header traffic alone, which the latency mend had lowered. Commit de9c9cd restores the east rate of
+header traffic alone: the packer window's read turn moves on with every read issued, and the tag check counts
+the responses chosen up to two cycles back. Each mend has a bench case that fails on the earlier RTL. Run 55
+carries the RTL of 1988727 and so lacks de9c9cd, which changes only the packer window.
+
+Run 55 (`runs/29_merged_rtl_route.rst`) meets both placement targets (-28.9 ps on sw_clk, -22.5 ps on
+dev_clk at SS). Its global route has no overflow (38.31%), and repair leaves -114.3 ps (sw_clk) and -138.3
+ps (dev_clk) at SS with 4,090 endpoints below 0 ps, while hold is met in every mode at SS and FF in the
+stage's session. The worst paths are the host link's ready input into `host_tx`, whose registers are clocked
+110 ps before the domain's mean arrival, the device handshake's drain and reset fanout, and a W2E queue
+synchronizer driving the header bank's read address. Its detailed route was still running when this was
+written.
 
 The global route now keeps back a third of M2 and M3 and a fifth of M4 (commit 921817e). On run 53's tree, a
 detailed route from such a global route fell from 113,013 violations after its first iteration to 662 after
@@ -42,8 +52,8 @@ trial was not repaired, and its first route lost 82 ps of setup on sw_clk and 16
 Its remaining markers cluster where OA222x2 muxes crowd, so placement now pads those cells by a site on each
 side (commit d62554e). Run 54 (RTL of ced75a2, flow of d62554e) takes both through the flow (`runs/28_padded_route.rst`). Placed, it
 reads -51.4 ps on sw_clk and -13.4 ps on dev_clk at SS, and its first global route has no overflow (38.37%)
-but reads -148.2 and -395.2 ps, with hold at -65.1 ps at FF. Its repair was still running when this was
-written.
+but reads -148.2 and -395.2 ps, with hold at -65.1 ps at FF. Its repair was stopped with the working
+session.
 
 Run 53 has taken the RTL of f7b2869 through placement, the tree and the global route with repair in every
 mode (`runs/25_mended_rtl.rst`, `runs/26_routed_mended_rtl.rst`): -60.0 ps on sw_clk and -51.6 ps on dev_clk
@@ -51,32 +61,32 @@ at SS after repair, hold met at SS and FF in every mode in the stage's own sessi
 route did not converge (55,480 violations after 8 iterations, 3.4 hours at 14 threads). The own link trees
 named each buffer's output net like the buffer, so every SPEF read back since run 51 lost those nets' wire;
 the ECO stage renames them now (commit 7871655), and the tree names them apart since commit 48f06c8. Flow
-figures below come from runs 53 and 54 where the table says so, and otherwise from runs 51 and 52, which
+figures below come from runs 53 to 55 where the table says so, and otherwise from runs 51 and 52, which
 place the RTL of commit 91455ac with the project's own link clock trees (run 51, `runs/23_own_clock_tree.rst`)
 and with the tree builder's (run 52, `runs/24_mode_hold.rst`), and from earlier runs where the table names
 them.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| bench | every run passes | 12 of 12 runs, 18 of 18 items | `make test`, commit 1988727 | met |
-| west and east throughput | 8.0 sw_clk and 2.0 dev_clk cycles per flit | with mixed traffic 8.000 and 2.000 on the bench's seed, and 4 of workload seeds 1 to 500 miss the west rate (8.083 to 8.167), against 13 on the RTL of f160fa1 (12 west, 1 east at 2.025) and 24 at commit 90cc5de. With header traffic alone 8.000 on the west on every seed (406 seeds above 8.0, up to 9.188, on the RTL of f160fa1 with the same bench), and on the east 2.033 on the bench's seed and 339 seeds above 2.0, up to 2.131 (421 before) | workload run, `make seed-sweep`, commit 228085a | west met, east open with header traffic alone |
-| W2E latency | 15.33 ns | 13.549 ns worst over 600 trials at random phase on the bench's seed (a head in slot 14, in slot 1, M2S RwD and H2D data first), 13.556 ns over workload seeds 1 to 500 | workload run, `make seed-sweep`, commit 228085a | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commit 1988727 | met |
-| coverage | 90% of lines and branches | 99.2% and 97.8% | `make coverage`, commit 1988727 | met |
-| internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commit 1988727 | met |
-| synchronizer sources | each apb_clk synchronizer bit from a link domain comes from one flop | 26 of 26 bits; the OR form fails on its eight in-reset bits | `make sync-source`, `make sync-source-negative`, commit 1988727 | met |
+| bench | every run passes | 12 of 12 runs, 18 of 18 items, the east rate of header traffic alone held to 2.0 again | `make test`, commit 947002e | met |
+| west and east throughput | 8.0 sw_clk and 2.0 dev_clk cycles per flit | 8.000 and 2.000 on every workload seed from 1 to 500, with mixed traffic and with header traffic alone (before commit de9c9cd, 4 seeds missed the west rate with mixed traffic and 339 the east rate with header traffic alone, up to 2.131) | workload run, `make seed-sweep`, commit 947002e | met |
+| W2E latency | 15.33 ns | 13.549 ns worst over 600 trials at random phase on the bench's seed (a head in slot 14, in slot 1, M2S RwD and H2D data first), 13.556 ns over workload seeds 1 to 500 | workload run, `make seed-sweep`, commit 947002e | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | `make mutants`, commit 947002e | met |
+| coverage | 90% of lines and branches | 99.2% and 98.2% | `make coverage`, commit 947002e | met |
+| internal checks | every run passes the bound checkers and the RTL's assertions | 12 of 12; all six broken copies stopped | `make internal-checks`, `make internal-checks-negative`, commit 947002e | met |
+| synchronizer sources | each apb_clk synchronizer bit from a link domain comes from one flop | 26 of 26 bits; the OR form fails on its eight in-reset bits | `make sync-source`, `make sync-source-negative`, commit 947002e | met |
 | controller simulation | two full-width pulses per request, no runt, on each controller and the register gate | 200 of 200 on all three, on the RTL and the synthesized netlist; four broken copies caught | `make occ-sim`, `make occ-sim-negative`, commit 743cf49 | met before layout |
 | outline | 86,000 to 86,300 um2, aspect 1.49 to 1.51 | 359.640 x 239.760 um, 86,227 um2, 1.50 | floorplan report, runs 48 to 50 | met |
 | utilization at floorplan | 52% | 52.21% | floorplan report, runs 48 to 50 | met |
 | cells | at most 400,000 | 214,751 after synthesis (194,452 in the size check's count) | `signoff run --only size`, commit a99b262 | met |
-| setup, placed, SS, 5% OCV | -44 ps (sw_clk), -50 ps (dev_clk) at placement | run 54 (RTL of ced75a2, padded muxes, wirelength placement): -51.4 ps (sw_clk, 9 endpoints, all in the E2W queue) and -13.4 ps (dev_clk); run 53 (RTL of f7b2869): -42.3 / -78.2 ps; -21.3 / -82.8 ps on the RTL of 91455ac (run 51); -62.0 / +4.3 ps timing-driven (run 50); on the spine -27.3 / +0.2 ps (run 47) | runs 50, 51, 53 and 54, `make place` | open (sw_clk 7 ps short in run 54) |
-| setup, global route, SS | slack >= 0 | run 54: -148.2 / -395.2 ps on the first route, repair not finished; run 53: -75.4 / -122.0 ps on the first route, -60.0 / -51.6 ps after repair in every mode (stage's session), 4,149 endpoints below 0; own trees on the RTL of 91455ac: -93.6 / -66.0 ps after repair (run 51); tree builder: -72.2 / -61.9 ps after repair (run 52) | runs 51 to 54 | open |
-| global routing | no overflow | none on the first route (runs 49 and 51 to 53, 31.45 to 32.18% usage; run 54 with a third of M2 and M3 kept back, 38.37%) | runs 49, 51 to 54 | met on the first route |
-| insertion per domain, every mode and corner | 350 ps | run 53 (own trees, mended RTL): func SS 395.6 ps (sw_clk) and 427.1 ps (dev_clk), shift SS 480.9 and 444.7 ps, capture SS 423.3 and 458.9 ps; run 51: func SS 432.6 and 432.7 ps; tree builder: func SS 412.2 and 428.1 ps (run 49); register domain at most 255.5 ps | own clock check, placement estimate | open |
-| skew per domain | 80 ps | 105.3 and 124.8 ps (run 53), 104.4 to 141.9 ps (run 51), 82.7 to 104.6 ps with the tree builder's (run 49); 11.7 ps at most on the register domain | the same | open |
-| SLVT share | at most 28% of cells | 11.3% (run 53), 9.8% (run 51) | the same | met |
+| setup, placed, SS, 5% OCV | -44 ps (sw_clk), -50 ps (dev_clk) at placement | run 55 (RTL of 1988727, padded muxes, wirelength placement): -28.9 ps (sw_clk, 8 endpoints in the E2W queue) and -22.5 ps (dev_clk); run 54 (RTL of ced75a2): -51.4 / -13.4 ps; run 53 (RTL of f7b2869): -42.3 / -78.2 ps; -62.0 / +4.3 ps timing-driven (run 50) | runs 50, 53 to 55, `make place` | met in run 55; the RTL of de9c9cd is not placed |
+| setup, global route, SS | slack >= 0 | run 55: -148.1 / -343.8 ps on the first route, -114.3 / -138.3 ps after repair in every mode (stage's session), 4,090 endpoints below 0; run 54: -148.2 / -395.2 ps on the first route, repair not finished; run 53 (a tenth of M2 and M3 kept back): -75.4 / -122.0 ps on the first route, -60.0 / -51.6 ps after repair, 4,149 endpoints below 0 | runs 53 to 55 | open |
+| global routing | no overflow | none on the first route (runs 49 and 51 to 53, 31.45 to 32.18% usage; runs 54 and 55 with a third of M2 and M3 kept back, 38.37% and 38.31%) | runs 49, 51 to 55 | met on the first route |
+| insertion per domain, every mode and corner | 350 ps | run 55 (own trees, RTL of 1988727): func SS 415.7 ps (sw_clk) and 425.8 ps (dev_clk), shift SS 498.3 and 445.7 ps, capture SS 446.1 and 455.0 ps; run 53: func SS 395.6 and 427.1 ps; tree builder: func SS 412.2 and 428.1 ps (run 49); register domain at most 279.5 ps | own clock check, placement estimate | open |
+| skew per domain | 80 ps | 98.6 to 121.3 ps (run 55), 105.3 and 124.8 ps (run 53), 82.7 to 104.6 ps with the tree builder's (run 49); 6.7 ps at most on the register domain | the same | open |
+| SLVT share | at most 28% of cells | 10.1% (run 55), 11.3% (run 53) | the same | met |
 | static IR drop | 3% per rail | 0.84% (VDD) and 0.55% (VSS) on the grid alone, at an assumed 54 mW | `runs/21_grid_vias.rst` | estimate, not on a placed design |
-| hold, SS and FF, every mode | slack >= 0 | run 53: 0.0 ps at FF in every mode after repair in the global route stage's own session; its SPEF read back gives -12.3 / -13.7 ps at FF, but that SPEF loses the wire of 1,250 clock nets named like their buffers, and with them renamed the worst path meets by 4.4 ps and the worst link-clock hold is -1.4 ps at a macro data pin; run 52: -0.7 ps read back, with the same fault; not yet on extracted parasitics | runs 52 and 53 (`runs/26_routed_mended_rtl.rst`) | open |
+| hold, SS and FF, every mode | slack >= 0 | run 55: 0.0 ps at FF in every mode after repair in the global route stage's own session (998 and 14 hold buffers); run 53: the same, and its SPEF read back with the clock nets renamed gives -1.4 ps at a macro data pin; not yet on extracted parasitics | runs 53 and 55 | open |
 | detailed routing | no violation | route trial on run 53's tree with the present layer adjustments, without repair: 113,013, 35,186, 34,672, 8,611, 5,036, 3,661, 2,864, 2,453, 1,910, 1,652, 1,117, 858, 753, 662 after iterations 0 to 13, then stopped to free memory; run 53: 209,499 after iteration 0 and 55,480 after iteration 7, not converged; run 49: 195,653 and 103,070 after iterations 0 and 1 | route trial mid (`runs/27_route_trials.rst`), runs 49 and 53 | open |
 | sign-off command, every mode | SIGNOFF PASS | not seen; no whole run has finished (`signoff/pending`) | runs 20 and 23 | open |
 | scan shift, four-state reset | every chain shifts; no control output unknown | passed on run 23's final netlist; not yet on the present RTL | runs 23, `make scan-sim`, `make reset-xsim` | open on the present RTL |
@@ -89,27 +99,29 @@ them.
   long leaves, and the E2W macro clock pins hang on distant level nodes. Shift mode adds the scan clock's leg
   and the controller's scan gate, about 85 ps on sw_clk. Three tree designs have missed 350 ps and 80 ps
   (`signoff/pending`, clock_tree).
-- Setup after repair on the global route misses by 52 to 60 ps on both link clocks in run 53, with 4,149
-  endpoints below 0 ps at SS (the repair works on the worst endpoint only), and placed dev_clk misses its
-  target by 28 ps, in dev_tx and the E2W unpacker.
-- Hold is met at SS and FF in every mode within run 53's global route stage. Every SPEF read back since run
+- Setup after repair on the global route misses by 114.3 ps (sw_clk) and 138.3 ps (dev_clk) in run 55, with
+  4,090 endpoints below 0 ps at SS (the repair works on the worst endpoint only). Keeping a third of M2 and M3
+  back costs 73 and 222 ps on the first route against run 53's adjustments. The worst paths lose about 90 to
+  110 ps to the spread of the link trees (launch late, capture early), and the device handshake's drain and
+  reset fan out through six to ten repeaters to registers across the east half.
+- Hold is met at SS and FF in every mode within the global route stages of runs 53 and 55. Every SPEF read back since run
   51 lost the wire of the clock nets that the own trees named like their buffers; the ECO stage now renames
   them before it extracts, and the final stage refuses any left. Hold has not yet been measured on extracted
   parasitics.
 - No detailed route has converged yet. The route trial with the present layer adjustments came down to 662
   violations after 14 iterations, all of them in two clusters of OA222x2 muxes, in the E2W packer rows and
-  the E2W unpacker's header 2 channel, which placement now pads. Run 54 has not reached its detailed route. The ECO
-  stage, the final views, the per-corner extraction for the clock check and the sign-off command have not
-  run on a routed database of the present RTL.
+  the E2W unpacker's header 2 channel, which placement now pads. Run 55's detailed route was still running
+  when this was written (`runs/29_merged_rtl_route.rst`). The ECO stage, the final views, the per-corner
+  extraction for the clock check and the sign-off command have not run on a routed database of the present
+  RTL.
 - The queue pointers move one writer cycle before their row is written, which leaves about 0.78 ns on the
   E2W queue before skew and is judged by no timing check (`queue_write_margin`).
 - The register gate's last capture pulse can end at 30 ns, the end of the 3-cycle scan_en hold, when scan_en
   changes at an unfavourable phase.
-- The E2W credit loop proofs end UNKNOWN (`make formal`). Four workload seeds of 500 miss the west rate with
-  mixed traffic. With header traffic alone the east rate misses 2.0 on 339 seeds, because a read of header 0
-  entries whose requests wait on their tags is dropped and read again, which empties the W2E packer's window
-  for about three cycles. The bench prints that figure without a limit, so that the mutants check can run,
-  and `make seed-sweep` holds it to 2.0 and fails.
+- The E2W credit loop proofs end UNKNOWN (`make formal`).
+- No test sees how the packer window's read turn returns to a channel after an entry found the window full.
+  Two hand-made changes to that return pass every bench run and the internal checks, and no mutant of the
+  mutants check lands on the read turn's new logic.
 - The DRC deck's V5.M6.AUX.2 and V7.M8.AUX.2 fire on every cut under a horizontal M6 or M8, the grid's
   included; the sign-off drc check counts them among those stock blocks break (`runs/21_grid_vias.rst`).
 - Every miss stands in `signoff/pending`. Earlier findings and their history are in `runs/history.md`.
