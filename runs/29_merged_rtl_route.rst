@@ -99,4 +99,22 @@ The stage runs at 14 threads from the repaired global route, with 33.4 GB at mos
    run 55     119,505    42,333    41,381    11,651
    trial mid  113,013    35,186    34,672     8,611
 
-Iteration 0 took 27 minutes and iteration 1 took 20.
+Iteration 0 took 27 minutes, iteration 1 took 20, and later iterations about 7. The count falls more slowly
+than the trial's. After iteration 5 (5,972 markers, mostly Lef58EolKeepOut and shorts on M2 to M4),
+``flow/marker_map.py`` finds 84.7% of the markers in the fullest 1% of its 5 um bins, in the same two places
+as the trial's: x 230 to 245 um, y 160 to 175 um, and x 105 to 110 um, y 90 to 100 um. The padding has not
+cleared them. A count of the cells whose centres lie in those boxes (8_grt.odb):
+
+.. code-block:: text
+
+   box (um)               cells   cell area   signal pins per um2   OA222x2   OA22x2   OA211x2
+   230-245, 160-175         846       58.6%                 18.0        292       83        57
+   105-110, 90-100          156       45.1%                 17.8         61       44        10
+   150-165, 100-115        1018       62.9%                 16.2          0        -         -
+
+The third box, with no markers, is a busy register area of the W2E unpacker for comparison. By the registers
+that their nets reach, the OA222x2 of the first box belong to the E2W unpacker's ``channel[1].unit`` (the
+trial's cluster lay on ``channel[2]``), and those of the second to the E2W packer's choice of window entries
+(``choose.sel_unit`` and ``window.win_entry``). The
+global route's congestion map (``flow/congestion_png.py``) shows no bin at 80% of its tracks on M2 to M5, and
+139 bins at 80% or more on M6 (95% at most), across the middle of the die, which takes both clusters in.
