@@ -369,7 +369,8 @@ entry whose request reads as ahead is dropped, its channel is rewound to the fir
 reads of that channel still in flight are discarded. The read turn therefore moves past the channel read with
 every read issued, so a dropped request costs a single read while the other channels go on filling the
 window. An entry refused for want of room takes the turn back and keeps it through its rewind, so its channel
-is read again first.
+is read again first. The internal checks confirm that the first read issued after such a rewind fetches the
+refused channel whenever that channel is eligible.
 
 Latency
 -------

@@ -294,6 +294,74 @@ module bank_read_check #(
 
 endmodule
 
+// An entry refused for want of room in the window must have its channel read first once the rewind is over.
+// The first read issued from the cycle after the rewind must fetch that channel whenever it is eligible. It
+// is counted as judged only when another channel was eligible too, since a lone eligible channel is read
+// whatever the turn. A later refusal takes the turn over, and a read issued while the channel is not eligible
+// ends the wait without a verdict.
+module read_turn_check #(
+  parameter string NAME = ""
+) (
+  input logic            clk,
+  input logic            rst,
+  input logic            clear,
+  input logic            arrive_valid,
+  input logic            fits_a,
+  input logic            accept_a,
+  input logic [2:0]      arrive_channel,
+  input logic [4:0]      eligible,
+  input logic [1:0]      rd_en,
+  input logic [1:0][5:0] rd_row
+);
+
+  import fcp_pkg::*;
+
+  bit waiting;
+  int channel;
+  int age;
+  int refusals;
+  int judged;
+  int missed;
+
+  function automatic int row_channel(input logic [5:0] row);
+    for (int c = HDR_CHANNELS - 1; c >= 0; c--) if (int'(row) >= channel_base(c)) return c;
+    return 0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst || clear) begin
+      waiting = 0;
+    end else begin
+      if (waiting) age++;
+
+      // the rewind cycle reads other channels only
+      if (waiting && age >= 2 && rd_en != 2'b00) begin
+        int read;
+        read = row_channel(rd_en[0] ? rd_row[0] : rd_row[1]);
+        if (eligible[channel]) begin
+          if ((eligible & ~(5'b00001 << channel)) != 5'd0) judged++;
+          if (read != channel) begin
+            missed++;
+            $error("%s: channel %0d read %0d cycles after an entry of channel %0d was refused for a full window",
+                   NAME, read, age, channel);
+          end
+        end
+        waiting = 0;
+      end
+
+      if (arrive_valid && fits_a && !accept_a) begin
+        refusals++;
+        waiting = 1;
+        channel = int'(arrive_channel);
+        age = 0;
+      end
+    end
+  end
+
+  final $display("%s read turn: %0d refusals, %0d reads judged, %0d out of turn", NAME, refusals, judged, missed);
+
+endmodule
+
 bind aegaeon_fcp snoop_release_check #(.NAME("w2e")) w2e_snoop_release_check (
   .write_clk(u_w2e_unpack.clk),
   .write_rst(u_w2e_unpack.rst),
@@ -386,4 +454,30 @@ bind aegaeon_fcp bank_read_check #(.NAME("e2w")) e2w_bank_read_check (
               u_e2w_queue.hdr_bank[0].ram.gen_macro[1].macro.raddr_in, u_e2w_queue.hdr_bank[0].ram.gen_macro[0].macro.raddr_in}),
   .wptr(u_e2w_pack.window.hdr_wptr),
   .issue_ptr(u_e2w_pack.window.issue_ptr)
+);
+
+bind aegaeon_fcp read_turn_check #(.NAME("w2e")) w2e_read_turn_check (
+  .clk(u_w2e_pack.window.clk),
+  .rst(u_w2e_pack.window.rst),
+  .clear(u_w2e_pack.window.ptr_clear),
+  .arrive_valid(u_w2e_pack.window.arrive_valid),
+  .fits_a(u_w2e_pack.window.fits_a),
+  .accept_a(u_w2e_pack.window.accept_a),
+  .arrive_channel(u_w2e_pack.window.arrive_channel),
+  .eligible(u_w2e_pack.window.eligible),
+  .rd_en(u_w2e_pack.window.hdr_rd_en),
+  .rd_row(u_w2e_pack.window.hdr_rd_row)
+);
+
+bind aegaeon_fcp read_turn_check #(.NAME("e2w")) e2w_read_turn_check (
+  .clk(u_e2w_pack.window.clk),
+  .rst(u_e2w_pack.window.rst),
+  .clear(u_e2w_pack.window.ptr_clear),
+  .arrive_valid(u_e2w_pack.window.arrive_valid),
+  .fits_a(u_e2w_pack.window.fits_a),
+  .accept_a(u_e2w_pack.window.accept_a),
+  .arrive_channel(u_e2w_pack.window.arrive_channel),
+  .eligible(u_e2w_pack.window.eligible),
+  .rd_en(u_e2w_pack.window.hdr_rd_en),
+  .rd_row(u_e2w_pack.window.hdr_rd_row)
 );
