@@ -76,6 +76,15 @@ drain_count_edits := rtl/msg_unpack.sv "responses \+ 8'\(gathered\[CH_RSP\]\)" "
 # credit in the cache run.
 tag_always_clear_edits := rtl/msg_pack_window.sv "return !mark \| !\(top \^ tag\[7\] \^ borrow\);" "return 1'b1;"
 
+# The read turn moves on with a read issued in the rewind after a full-window refusal, so the refused channel
+# is no longer first once its rewind is over.
+turn_moves_in_rewind_edits := rtl/msg_pack_window.sv "pick_valid && budget\[0\] && !refused_last" "pick_valid && budget[0]"
+
+# A full-window refusal leaves the read turn where the reads put it instead of returning it to the refused
+# channel.
+turn_not_returned_edits := \
+	rtl/msg_pack_window.sv "if \(refused\) begin\s+read_turn <= arrive_channel;\s+end else if" "if"
+
 internal-checks-negative:
 	$(call internal_negative,w2e_order_uncharged,$(w2e_order_uncharged_edits),+test=cache,w2e snoop release check)
 	$(call internal_negative,e2w_order_absolute,$(e2w_order_absolute_edits),+test=cache,e2w snoop release check)
@@ -83,3 +92,5 @@ internal-checks-negative:
 	$(call internal_negative,pend_two_steps,$(pend_two_steps_edits),+test=dev_reset +seed=4,pend check)
 	$(call internal_negative,drain_count,$(drain_count_edits),+test=sw_reset +seed=2,e2w response count check)
 	$(call internal_negative,tag_always_clear,$(tag_always_clear_edits),+test=cache,w2e snoop release check)
+	$(call internal_negative,turn_moves_in_rewind,$(turn_moves_in_rewind_edits),+test=mixed +seed=3,w2e read turn check)
+	$(call internal_negative,turn_not_returned,$(turn_not_returned_edits),+test=cache,w2e read turn check)
