@@ -103,7 +103,7 @@ Iteration 0 took 27 minutes, iteration 1 took 20, and later iterations about 7. 
 than the trial's. After iteration 5 (5,972 markers, mostly Lef58EolKeepOut and shorts on M2 to M4),
 ``flow/marker_map.py`` finds 84.7% of the markers in the fullest 1% of its 5 um bins, in the same two places
 as the trial's: x 230 to 245 um, y 160 to 175 um, and x 105 to 110 um, y 90 to 100 um. The padding has not
-cleared them. A count of the cells whose centres lie in those boxes (8_grt.odb):
+cleared them. A count of the cells whose centres lie in those boxes (``flow/box_cells.py`` on 8_grt.odb):
 
 .. code-block:: text
 
