@@ -95,9 +95,12 @@ The stage runs at 14 threads from the repaired global route, with 33.4 GB at mos
 
 .. code-block:: text
 
-   iteration        0         1         2         3
-   run 55     119,505    42,333    41,381    11,651
-   trial mid  113,013    35,186    34,672     8,611
+   iteration        0         1         2         3         4         5
+   run 55     119,505    42,333    41,381    11,651     7,429     5,972
+   trial mid  113,013    35,186    34,672     8,611     5,036     3,661
+   iteration        6         7         8         9        10        11
+   run 55       4,695     4,087     3,669     3,150     2,543     2,050
+   trial mid    2,864     2,453     1,910     1,652     1,117       858
 
 Iteration 0 took 27 minutes, iteration 1 took 20, and later iterations about 7. The count falls more slowly
 than the trial's. After iteration 5 (5,972 markers, mostly Lef58EolKeepOut and shorts on M2 to M4),
@@ -118,3 +121,17 @@ trial's cluster lay on ``channel[2]``), and those of the second to the E2W packe
 (``choose.sel_unit`` and ``window.win_entry``). The
 global route's congestion map (``flow/congestion_png.py``) shows no bin at 80% of its tracks on M2 to M5, and
 139 bins at 80% or more on M6 (95% at most), across the middle of the die, which takes both clusters in.
+
+The stage was stopped in its thirteenth iteration, before the working session had to land, so that its
+snapshots stay in the build folder (``9_drt_snapshots``), from which the stage resumes on the same global
+route.
+
+Not run or not checked
+----------------------
+
+The ECO, the final views, extraction, the clock check on extracted parasitics and the sign-off command have
+not run on this layout. The RTL of commit de9c9cd, merged after this run started, changes the packer window's
+read turn and response count, so run 55 cannot be signed off as the present design. The causes of the two
+marker clusters are not settled: the table shows pin density only slightly above a clean busy area, and the
+global route's layer use inside the boxes was not read.
+

@@ -663,13 +663,13 @@ link clock figures). Hold, overflow and DRC are not measured before routing.
    * - 55
      - 1988727 (the header rate mend), flow of 6d0e6d1 (padded muxes, a third of M2 and M3 kept back),
        placed on wirelength
-     - detailed route, running when recorded
+     - detailed route, stopped in iteration 12
      - -28.9 / -210 placed; -53.0 after the tree; -148.1 on the first route, -114.3 after repair
      - -22.5 / -104 placed; -49.3 after the tree; -343.8 on the first route, -138.3 after repair
      - 4,031.0 (global route)
      - 0.0 ps at FF in every mode after repair in the global route stage (998 and 14 hold buffers)
      - none on the first route (38.31%)
-     - 11,651 router violations after iteration 3, running
+     - 2,050 router violations after iteration 11, not converged
      - 224,740 after repair and detailed placement
      - not read
      - 29_merged_rtl_route

@@ -42,8 +42,9 @@ dev_clk at SS). Its global route has no overflow (38.31%), and repair leaves -11
 ps (dev_clk) at SS with 4,090 endpoints below 0 ps, while hold is met in every mode at SS and FF in the
 stage's session. The worst paths are the host link's ready input into `host_tx`, whose registers are clocked
 110 ps before the domain's mean arrival, the device handshake's drain and reset fanout, and a W2E queue
-synchronizer driving the header bank's read address. Its detailed route was still running when this was
-written.
+synchronizer driving the header bank's read address. Its detailed route came down to 2,050 violations after
+12 iterations and was stopped; 84.7% of its markers lie in 1% of the die, on the E2W unpacker's channel[1]
+muxes and the E2W packer's choice of window entries, the same two places as in the route trial.
 
 The global route now keeps back a third of M2 and M3 and a fifth of M4 (commit 921817e). On run 53's tree, a
 detailed route from such a global route fell from 113,013 violations after its first iteration to 662 after
@@ -87,7 +88,7 @@ them.
 | SLVT share | at most 28% of cells | 10.1% (run 55), 11.3% (run 53) | the same | met |
 | static IR drop | 3% per rail | 0.84% (VDD) and 0.55% (VSS) on the grid alone, at an assumed 54 mW | `runs/21_grid_vias.rst` | estimate, not on a placed design |
 | hold, SS and FF, every mode | slack >= 0 | run 55: 0.0 ps at FF in every mode after repair in the global route stage's own session (998 and 14 hold buffers); run 53: the same, and its SPEF read back with the clock nets renamed gives -1.4 ps at a macro data pin; not yet on extracted parasitics | runs 53 and 55 | open |
-| detailed routing | no violation | route trial on run 53's tree with the present layer adjustments, without repair: 113,013, 35,186, 34,672, 8,611, 5,036, 3,661, 2,864, 2,453, 1,910, 1,652, 1,117, 858, 753, 662 after iterations 0 to 13, then stopped to free memory; run 53: 209,499 after iteration 0 and 55,480 after iteration 7, not converged; run 49: 195,653 and 103,070 after iterations 0 and 1 | route trial mid (`runs/27_route_trials.rst`), runs 49 and 53 | open |
+| detailed routing | no violation | run 55 (padded muxes, repaired global route): 119,505, 42,333, 41,381, 11,651, 7,429, 5,972, 4,695, 4,087, 3,669, 3,150, 2,543 and 2,050 after iterations 0 to 11, then stopped; route trial on run 53's tree without repair: 113,013 after iteration 0 and 662 after iteration 13; run 53: 55,480 after iteration 7, not converged | run 55 (`runs/29_merged_rtl_route.rst`), route trial mid (`runs/27_route_trials.rst`), run 53 | open |
 | sign-off command, every mode | SIGNOFF PASS | not seen; no whole run has finished (`signoff/pending`) | runs 20 and 23 | open |
 | scan shift, four-state reset | every chain shifts; no control output unknown | passed on run 23's final netlist; not yet on the present RTL | runs 23, `make scan-sim`, `make reset-xsim` | open on the present RTL |
 
@@ -110,8 +111,9 @@ them.
   parasitics.
 - No detailed route has converged yet. The route trial with the present layer adjustments came down to 662
   violations after 14 iterations, all of them in two clusters of OA222x2 muxes, in the E2W packer rows and
-  the E2W unpacker's header 2 channel, which placement now pads. Run 55's detailed route was still running
-  when this was written (`runs/29_merged_rtl_route.rst`). The ECO stage, the final views, the per-corner
+  the E2W unpacker's header 2 channel, which placement now pads. Run 55, padded, converges more slowly (2,050
+  after 12 iterations, against the trial's 858) with its markers in the same two places
+  (`runs/29_merged_rtl_route.rst`). The ECO stage, the final views, the per-corner
   extraction for the clock check and the sign-off command have not run on a routed database of the present
   RTL.
 - The queue pointers move one writer cycle before their row is written, which leaves about 0.78 ns on the
